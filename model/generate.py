@@ -1,0 +1,1028 @@
+"""Test-vector generator for the lookup cluster.
+
+Run from the repository root as ``python3 -m model.generate`` (or
+``python3 model/generate.py``). It rewrites tests/cases/ from fixed seeds, so
+a second run gives the same files. ``--case NAME`` writes one case and
+``--out DIR`` writes elsewhere.
+
+Vector files
+------------
+
+Each case folder holds one set of files per phase. Phase 0 is stream.hex,
+expect.hex and counts.hex, phase p > 0 is stream_p.hex, expect_p.hex and
+counts_p.hex. Phases are separated by a reset of the cluster, which the
+testbench applies during the traffic of the earlier phase, after its last
+configuration beat. Results of that phase that have not left by the reset
+are lost and are not checked. Bank contents and frame entries carry over to
+the next phase, and table masks and ECC logs start from reset.
+
+stream.hex has one line per beat of the key stream, 41 hex digits (162
+bits). Bits 161:160 are key_valid and bits 159:0 are key_data, so word 1 is
+bits 159:80 and word 0 bits 79:0. Beats are driven in order, and the
+testbench chooses the pacing.
+
+expect.hex has one line per expected result word, in the order of the
+requests in the stream (word 0 of a beat ahead of word 1). A request is a
+lookup word, a log read or a fence. The result word is in bits 31:0:
+
+========== =====================================================
+Bits        Field
+========== =====================================================
+31:29       lane whose order the result keeps, 7 for no fixed order
+28:27       code
+26:15       tag
+14:0        value
+========== =====================================================
+
+Lane 7 is given to log reads, fences, lookups of a table that no lane
+admits, and lookups of a table that more than one lane admits (the queue a
+word joins then depends on queue room). Results with the same lane 0 to 3
+must leave in file order.
+
+A request that may give one of several results has one line for each. A
+file that holds such a request has 9 hex digits on every line, and the
+leading digit (bits 35:32) says how the line belongs to its request:
+
+======= ================================================================
+Digit    Meaning
+======= ================================================================
+0        the only accepted result of its request
+1        first accepted result, the next line is another one
+3        further accepted result, the next line is another one
+2        last accepted result of the request
+======= ================================================================
+
+A file without alternatives has 8 hex digits a line. A memory of 36 bits
+reads either width.
+
+counts.hex has two lines of 8 hex digits: the number of lines in
+stream.hex and in expect.hex (alternative lines included).
+
+Tags advance by one for every word 0 and every lookup word, modulo 4096,
+so no tag is reused within 4,096 requests. Payload words carry tag 0.
+
+A lookup taken before a node write may read the old or the new node. The
+expected results cover every order of the lookup's node reads against the
+node writes that follow it, up to the next fence, reset, or frame or mask
+write of its lane.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model.lpm_model import (  # noqa: E402
+    CODE_CONFIG, CODE_ERROR, CONFIG_TABLE, DATA_MASK, ERROR_NO_ADMIT,
+    LANES, LAST_LEVEL, OP_LOG_CAPTURE, OP_LOG_CLEAR, OP_LOG_READ, TABLES,
+    EccLog, Image, ModelError, Prefix, TrieNode, beat_hex, compile_lane, decode,
+    fence_beat, find_node, frame_order, frame_write_beat, internal_bit, key_word, level_of,
+    log_beat, mask_write_beat, node_write_beats, packet, popcount, reference_lookup,
+    result_word, ring_frame, walk, write_results)
+
+REFERENCE_RING = list(range(8))
+
+
+class Op:
+    __slots__ = ("kind", "data")
+
+    def __init__(self, kind, **data):
+        self.kind = kind
+        self.data = data
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.phases = [([], [])]
+        self.tag = 0
+        self.image = Image()
+        self.layouts = {}
+        self.masks = [0] * LANES
+        self.node_writes = [0]
+        self.tables = {}
+
+    # stream construction
+
+    @property
+    def beats(self):
+        return self.phases[-1][0]
+
+    @property
+    def ops(self):
+        return self.phases[-1][1]
+
+    def next_tag(self):
+        tag = self.tag
+        self.tag = (self.tag + 1) % 4096
+        return tag
+
+    def frame(self, lane, order):
+        for e, entry in enumerate(ring_frame(order)):
+            self.beats.append(frame_write_beat(self.next_tag(), lane, e, entry))
+            self.ops.append(Op("frame", lane=lane, entry_number=e, entry=entry))
+
+    def mask(self, lane, mask):
+        self.masks[lane] = mask
+        self.beats.append(mask_write_beat(self.next_tag(), lane, mask))
+        self.ops.append(Op("mask", lane=lane, mask=mask))
+
+    def node(self, tile, lane, index, node):
+        self.beats.extend(node_write_beats((self.next_tag(), self.next_tag()), tile, lane, index, node))
+        self.ops.append(Op("node", tile=tile, lane=lane, index=index, node=node))
+        self.image.write(tile, lane, index, node)
+        self.node_writes[-1] += 1
+
+    def write_nodes(self, image, addresses=None):
+        if addresses is None:
+            addresses = sorted(image.nodes)
+        for tile, lane, index in addresses:
+            self.node(tile, lane, index, image.read(tile, lane, index))
+
+    def capture(self, tile, lane):
+        self.beats.append(log_beat(OP_LOG_CAPTURE, self.next_tag(), tile, lane))
+        self.ops.append(Op("capture", tile=tile, lane=lane))
+
+    def clear(self, tile, lane):
+        self.beats.append(log_beat(OP_LOG_CLEAR, self.next_tag(), tile, lane))
+        self.ops.append(Op("clear", tile=tile, lane=lane))
+
+    def read(self, tile, lane, field_number):
+        tag = self.next_tag()
+        self.beats.append(log_beat(OP_LOG_READ, tag, tile, lane, field_number))
+        self.ops.append(Op("read", tile=tile, lane=lane, field_number=field_number, tag=tag))
+
+    def read_all(self, tile, lane, fields=range(5)):
+        self.capture(tile, lane)
+        for f in fields:
+            self.read(tile, lane, f)
+
+    def fence(self):
+        tag = self.next_tag()
+        self.beats.append(fence_beat(tag))
+        self.ops.append(Op("fence", tag=tag))
+
+    def idle_packet(self, opcode):
+        self.beats.append(packet(opcode, self.next_tag(), payload=self.rng.getrandbits(64)))
+
+    def reference(self, lane, table, prefixes):
+        self.ops.append(Op("reference", lane=lane, table=table, prefixes=list(prefixes)))
+
+    def reset(self):
+        self.phases.append(([], []))
+        self.ops.append(Op("reset"))
+        self.masks = [0] * LANES
+        self.node_writes.append(0)
+
+    def _lookup_word(self, table, key):
+        tag = self.next_tag()
+        self.ops.append(Op("lookup", table=table, key=key, tag=tag))
+        return key_word(table, tag, key)
+
+    def lookup_beat(self, valid, first, second=None):
+        """One beat of lookups, first and second as (table, key)."""
+        words = [0, 0]
+        if valid & 1:
+            words[0] = self._lookup_word(*first)
+            first = second
+        if valid & 2:
+            words[1] = self._lookup_word(*first)
+        if valid == 3 and words[0] >> 76 == CONFIG_TABLE:
+            raise ModelError("table 15 in word 0 of a full beat is a packet")
+        self.beats.append((valid, words[0], words[1]))
+
+    def lookups(self, requests):
+        """Lookups two to a beat, in the order given."""
+        pending = list(requests)
+        while pending:
+            if len(pending) == 1:
+                self.lookup_beat(1, pending.pop(0))
+            elif pending[0][0] == CONFIG_TABLE:
+                self.lookup_beat(1, pending.pop(0))
+            else:
+                self.lookup_beat(3, pending.pop(0), pending.pop(0))
+
+    # edits of placed tables
+
+    def trie_node(self, lane, table, bits, length):
+        tile, index = find_node(self.image, self.layouts[lane], table, bits, length)
+        node = TrieNode.unpack(decode(self.image.read(tile, lane, index)).node & DATA_MASK)
+        return tile, index, node
+
+    def path_node(self, lane, table, prefix, level):
+        return self.trie_node(lane, table, prefix.bits >> (prefix.length - 5 * level), 5 * level)
+
+    def result_value(self, lane, address):
+        layout = self.layouts[lane]
+        node = decode(self.image.read(layout.result_tile, lane, address >> 3)).node
+        return node >> (15 * (address & 7)) & 0x7FFF
+
+    def result_address(self, lane, table, prefix):
+        tile, index, node = self.trie_node(lane, table, prefix.bits, prefix.length)
+        _, n = level_of(prefix.length)
+        bit = internal_bit(n, prefix.bits & ((1 << n) - 1))
+        if not node.internal >> bit & 1:
+            raise ModelError(f"table {table} does not hold {prefix}")
+        return (node.result_base + popcount(node.internal & ((1 << bit) - 1))) & 0x7FF
+
+    def write_result_values(self, lane, values):
+        layout = self.layouts[lane]
+        image = self.image.copy()
+        indexes = write_results(image, layout, values)
+        self.write_nodes(image, [(layout.result_tile, lane, i) for i in indexes])
+
+    def update_reference(self, lane, table, replaced=(), added=()):
+        prefixes = [p for p in self.tables[(lane, table)]
+                    if (p.bits, p.length) not in {(q.bits, q.length) for q in replaced}]
+        prefixes.extend(added)
+        self.tables[(lane, table)] = prefixes
+        self.reference(lane, table, prefixes)
+
+    def set_value(self, lane, table, prefix, value):
+        """Rewrite one result value in place, a live write of one result node."""
+        self.write_result_values(lane, {self.result_address(lane, table, prefix): value})
+        new = Prefix(prefix.bits, prefix.length, value)
+        self.update_reference(lane, table, [prefix], [new])
+        return new
+
+    def relocate(self, lane, table, bits, length, base, added=None):
+        """Move the result block of the node that holds prefix length `length` on
+        the path `bits` to address base, adding one prefix when given. The result
+        nodes are written ahead of the trie node, so a lookup sees either layout."""
+        tile, index, node = self.trie_node(lane, table, bits, length)
+        level, _ = level_of(length)
+        values = {}
+        for bit in range(31):
+            if node.internal >> bit & 1:
+                values[bit] = self.result_value(lane, node.result_base + len(values))
+        if added is not None:
+            _, n = level_of(added.length)
+            values[internal_bit(n, added.bits & ((1 << n) - 1))] = added.value
+        internal = 0
+        for bit in values:
+            internal |= 1 << bit
+        self.write_result_values(lane, {base + k: values[bit] for k, bit in enumerate(sorted(values))})
+        moved = TrieNode(internal, node.external, node.child_tile, node.child_index, base)
+        self.node(tile, lane, index, moved.encode())
+        if added is not None:
+            self.update_reference(lane, table, added=[added])
+        return node.result_base, popcount(node.internal)
+
+    def plant(self, tile, lane, index, bits):
+        """Flip node bits with an ordinary node write, returning the clean node."""
+        clean = self.image.read(tile, lane, index)
+        node = clean
+        for bit in bits:
+            node ^= 1 << bit
+        self.node(tile, lane, index, node)
+        return clean
+
+
+    # configuration from prefix lists
+
+    def configure(self, orders, admitted, tables, share=True, frames=True):
+        """Frame entries, masks and node writes for the lanes in admitted."""
+        if frames:
+            for lane in range(LANES):
+                self.frame(lane, orders[lane])
+        for lane in range(LANES):
+            mask = 0
+            for table in admitted.get(lane, ()):
+                mask |= 1 << table
+            self.mask(lane, mask)
+        scratch = Image()
+        for lane in sorted(admitted):
+            lane_tables = {t: tables[t] for t in admitted[lane]}
+            self.layouts[lane] = compile_lane(scratch, lane, orders[lane], lane_tables, share)
+        self.write_nodes(scratch)
+        for lane in sorted(admitted):
+            for table in admitted[lane]:
+                self.tables[(lane, table)] = list(tables[table])
+                self.reference(lane, table, tables[table])
+
+
+# expected results
+
+class Evaluator:
+    def __init__(self, case):
+        self.case = case
+        self.history = {}
+        self.writes = 0
+        self.masks = [0] * LANES
+        self.entries = [[None] * 16 for _ in range(LANES)]
+        self.logs = {}
+        self.log_events = {}
+        self.epoch = 0
+        self.last_fence = -1
+        self.references = {}
+        self.low = None
+        self.lookups = 0
+        self.alternatives = 0
+
+    def log(self, tile, lane):
+        return self.logs.setdefault((tile, lane), EccLog())
+
+    def barriers(self, ops, offset):
+        """For every op, the node-write count at the next barrier of each lane."""
+        count = offset + sum(1 for op in ops if op.kind == "node")
+        limit = [count] * LANES
+        result = [None] * len(ops)
+        for i in range(len(ops) - 1, -1, -1):
+            op = ops[i]
+            if op.kind == "node":
+                count -= 1
+            if op.kind in ("fence", "reset"):
+                limit = [count] * LANES
+            elif op.kind in ("frame", "mask"):
+                limit[op.data["lane"]] = count
+            result[i] = list(limit)
+        return result
+
+    def versions(self, address, start, stop):
+        options = []
+        seen = set()
+        current = None
+        for seq, node in self.history.get(address, ()):
+            if seq < start:
+                current = node
+        options.append((start, current))
+        seen.add(current)
+        for seq, node in self.history.get(address, ()):
+            if start <= seq < stop and node not in seen:
+                options.append((seq + 1, node))
+                seen.add(node)
+        return options
+
+    def outcomes(self, lane, table, key, start, stop):
+        order = frame_order(self.entries[lane], lane)
+        results = set()
+        pending = [[]]
+        while pending:
+            forced = pending.pop()
+            choices = []
+            state = [start]
+
+            def read(tile, index):
+                options = self.versions((tile, lane, index), state[0], stop)
+                k = len(choices)
+                if k < len(forced):
+                    choice = forced[k]
+                else:
+                    choice = 0
+                    for alternative in range(1, len(options)):
+                        pending.append(choices + [alternative])
+                choices.append(choice)
+                state[0], node = options[choice]
+                return node
+
+            results.add(walk(read, lane, order, table, key))
+        return results
+
+    def lookup(self, index, op, limits):
+        table, key, tag = op.data["table"], op.data["key"], op.data["tag"]
+        self.lookups += 1
+        admitting = [lane for lane in range(LANES) if table < TABLES and self.masks[lane] >> table & 1]
+        if not admitting:
+            return [result_word(7, CODE_ERROR, tag, ERROR_NO_ADMIT)]
+
+        per_lane = {}
+        for lane in admitting:
+            per_lane[lane] = self.outcomes(lane, table, key, self.writes, limits[lane])
+        first = per_lane[admitting[0]]
+        if len(admitting) > 1:
+            for lane in admitting[1:]:
+                if {(r.code, r.value) for r in per_lane[lane]} != {(r.code, r.value) for r in first}:
+                    raise ModelError(f"table {table} gives different results in lanes {admitting}")
+            if any(r.events for results in per_lane.values() for r in results):
+                raise ModelError(f"table {table} is admitted by lanes {admitting} and logs events")
+
+        events = {r.events for r in first}
+        if len(events) > 1:
+            raise ModelError(f"events of key {key:016x} depend on the timing of node writes")
+        for event in events.pop():
+            self.log(event.tile, event.lane).record(event)
+            self.log_events.setdefault((event.tile, event.lane), []).append((index, event.slot, self.epoch))
+
+        answers = sorted({(r.code, r.value) for r in first})
+        if len(answers) > 1:
+            self.alternatives += 1
+        reference = self.references.get((admitting[0], table))
+        if len(answers) == 1 and answers[0][0] != CODE_ERROR and reference is not None:
+            expected = reference_lookup(reference, key)
+            if expected != answers[0]:
+                raise ModelError(f"trie walk {answers[0]} and plain match {expected} differ for "
+                                 f"table {table} key {key:016x}")
+        lane_field = admitting[0] if len(admitting) == 1 else 7
+        return [result_word(lane_field, code, tag, value) for code, value in answers]
+
+    def check_log_settled(self, index, tile, lane, what):
+        events = self.log_events.get((tile, lane), [])
+        if events and events[-1][0] > self.last_fence:
+            raise ModelError(f"{what} of tile {tile} lane {lane} follows a lookup that logs there "
+                             f"without a fence between them")
+        if what == "capture" and events:
+            last_index, last_slot, last_epoch = events[-1]
+            for event_index, slot, epoch in events:
+                if epoch == last_epoch and event_index < last_index and slot > last_slot:
+                    raise ModelError(f"latest event of tile {tile} lane {lane} depends on timing")
+
+    def run(self):
+        # every write is known ahead, since a lookup may see later ones
+        seq = 0
+        for beats, ops in self.case.phases:
+            for op in ops:
+                if op.kind == "node":
+                    d = op.data
+                    self.history.setdefault((d["tile"], d["lane"], d["index"]), []).append((seq, d["node"]))
+                    seq += 1
+
+        expected = []
+        for beats, ops in self.case.phases:
+            words = []
+            limits = self.barriers(ops, self.writes)
+            for i, op in enumerate(ops):
+                d = op.data
+                if op.kind == "lookup":
+                    words.append(self.lookup(i, op, limits[i]))
+                elif op.kind == "node":
+                    self.writes += 1
+                elif op.kind == "frame":
+                    self.entries[d["lane"]][d["entry_number"]] = d["entry"]
+                elif op.kind == "mask":
+                    self.masks[d["lane"]] = d["mask"]
+                elif op.kind == "capture":
+                    self.check_log_settled(i, d["tile"], d["lane"], "capture")
+                    self.log(d["tile"], d["lane"]).capture()
+                elif op.kind == "clear":
+                    self.check_log_settled(i, d["tile"], d["lane"], "clear")
+                    self.log(d["tile"], d["lane"]).clear()
+                    self.log_events.pop((d["tile"], d["lane"]), None)
+                elif op.kind == "read":
+                    value = self.log(d["tile"], d["lane"]).read(d["field_number"])
+                    words.append([result_word(7, CODE_CONFIG, d["tag"], value)])
+                elif op.kind == "fence":
+                    self.last_fence = i
+                    self.epoch += 1
+                    words.append([result_word(7, CODE_CONFIG, d["tag"], 0)])
+                elif op.kind == "reference":
+                    self.references[(d["lane"], d["table"])] = d["prefixes"]
+                elif op.kind == "reset":
+                    self.masks = [0] * LANES
+                    for log in self.logs.values():
+                        log.reset()
+                    self.log_events = {}
+                    self.epoch += 1
+            expected.append(words)
+            # op indexes restart in every phase
+            self.last_fence = -1
+        return expected
+
+
+# prefixes and keys
+
+def base_prefixes(rng, medium=8, stems=1, deep=3, default=True):
+    chosen = {}
+
+    def add(bits, length):
+        chosen[(bits, length)] = rng.randrange(1, 0x8000)
+
+    if default:
+        add(0, 0)
+    for _ in range(medium):
+        length = rng.randint(5, 28)
+        add(rng.getrandbits(length), length)
+    for _ in range(stems):
+        stem_length = rng.randint(12, 24)
+        stem = rng.getrandbits(stem_length)
+        for _ in range(deep):
+            bits = stem << (64 - stem_length) | rng.getrandbits(64 - stem_length)
+            add(bits, 64)
+            for length in rng.sample(range(stem_length + 1, 64), 2):
+                add(bits >> (64 - length), length)
+    return [Prefix(bits, length, value) for (bits, length), value in sorted(chosen.items())]
+
+
+def derive_table(rng, base, default):
+    """A table that shares every node below the root with its base."""
+    chosen = {(p.bits, p.length): p.value for p in base if p.length > 4}
+    if default:
+        chosen[(0, 0)] = rng.randrange(1, 0x8000)
+    for _ in range(rng.randint(1, 3)):
+        length = rng.randint(1, 4)
+        chosen[(rng.getrandbits(length), length)] = rng.randrange(1, 0x8000)
+    return [Prefix(bits, length, value) for (bits, length), value in sorted(chosen.items())]
+
+
+def extend(rng, prefix):
+    if prefix.length == 64:
+        return prefix.bits
+    if prefix.length == 0:
+        return rng.getrandbits(64)
+    return prefix.bits << (64 - prefix.length) | rng.getrandbits(64 - prefix.length)
+
+
+def make_key(rng, prefixes):
+    roll = rng.random()
+    if roll < 0.40:
+        return extend(rng, rng.choice(prefixes))
+    deep = [p for p in prefixes if p.length >= 40]
+    if roll < 0.60 and deep:
+        return extend(rng, rng.choice(deep))
+    if roll < 0.80:
+        # leaves a prefix's path at a random bit, so the walk ends early
+        prefix = rng.choice([p for p in prefixes if p.length > 0] or prefixes)
+        key = extend(rng, prefix)
+        if prefix.length:
+            key ^= 1 << (64 - rng.randint(1, prefix.length))
+        return key
+    return rng.getrandbits(64)
+
+
+def balanced_traffic(case, lane_tables, table_prefixes, groups, extra=None):
+    """Groups of two beats that give every lane one lookup each."""
+    rng = case.rng
+    lanes = sorted(lane_tables)
+    for _ in range(groups):
+        requests = []
+        for lane in lanes:
+            table = rng.choice(lane_tables[lane])
+            requests.append((table, make_key(rng, table_prefixes[table])))
+        if extra is not None:
+            requests.extend(extra())
+        rng.shuffle(requests)
+        case.lookups(requests)
+
+
+def split_tables(lanes=LANES, tables=range(TABLES)):
+    return {lane: [t for t in tables if t % lanes == lane] for lane in range(lanes)}
+
+
+# cases
+
+def case_workload():
+    case = Case("workload", 11, "Tables split over the four lanes (lane l admits tables t with t mod 4 = l) "
+                "and 8,000 lookups balanced over the lanes.")
+    rng = case.rng
+    admitted = split_tables()
+    tables = {}
+    for lane, lane_tables in admitted.items():
+        base = base_prefixes(rng, medium=8, deep=3)
+        for table in lane_tables:
+            tables[table] = derive_table(rng, base, default=(table % 2 == 0))
+    case.configure([REFERENCE_RING] * LANES, admitted, tables)
+    balanced_traffic(case, admitted, tables, 2000)
+    return case
+
+
+def case_all_tables():
+    case = Case("all_tables", 12, "Every lane admits every table and holds a copy of every trie, "
+                "4,000 lookups of random tables.")
+    rng = case.rng
+    bases = [base_prefixes(rng, medium=5, deep=2), base_prefixes(rng, medium=5, deep=2, default=False)]
+    tables = {t: derive_table(rng, bases[t % 2], default=(t % 4 != 1)) for t in range(TABLES)}
+    admitted = {lane: list(range(TABLES)) for lane in range(LANES)}
+    case.configure([REFERENCE_RING] * LANES, admitted, tables)
+    requests = []
+    for _ in range(4000):
+        table = rng.randrange(TABLES)
+        requests.append((table, make_key(rng, tables[table])))
+    case.lookups(requests)
+    return case
+
+
+def case_one_lane():
+    case = Case("one_lane", 13, "Table 6 admitted by lane 2 alone, lane 0 holding idle table 1, "
+                "1,500 lookups of table 6.")
+    rng = case.rng
+    tables = {6: base_prefixes(rng, medium=10, deep=3, default=False), 1: base_prefixes(rng, medium=4, deep=1)}
+    case.configure([REFERENCE_RING] * LANES, {2: [6], 0: [1]}, tables)
+    case.lookups([(6, make_key(rng, tables[6])) for _ in range(1500)])
+    return case
+
+
+def case_schedule():
+    case = Case("schedule", 17, "Ring orders that differ by lane, so new keys enter at tiles 0, 3, 5 "
+                "and 6, with tables split over the lanes and 2,000 balanced lookups.")
+    rng = case.rng
+    orders = []
+    for first in (0, 3, 5, 6):
+        rest = [t for t in range(8) if t != first]
+        rng.shuffle(rest)
+        orders.append([first] + rest)
+    admitted = split_tables()
+    tables = {}
+    for lane, lane_tables in admitted.items():
+        base = base_prefixes(rng, medium=8, deep=3)
+        for table in lane_tables:
+            tables[table] = derive_table(rng, base, default=(table % 2 == 0))
+    case.configure(orders, admitted, tables)
+    balanced_traffic(case, admitted, tables, 500)
+    return case
+
+
+def pick_prefix(prefixes, shortest, exclude=()):
+    for prefix in prefixes:
+        if prefix.length >= shortest and prefix not in exclude:
+            return prefix
+    raise ModelError(f"no prefix of length {shortest} or more")
+
+
+def case_ecc():
+    case = Case("ecc", 14, "Planted single and double errors and misroutes on trie and result nodes, "
+                "with log captures and reads of every field.")
+    rng = case.rng
+    admitted = {lane: [lane, lane + 4] for lane in range(LANES)}
+    tables = {}
+    for lane in range(LANES):
+        base = base_prefixes(rng, medium=6, deep=2)
+        for table in admitted[lane]:
+            tables[table] = derive_table(rng, base, default=(table < 4))
+    case.configure([REFERENCE_RING] * LANES, admitted, tables)
+
+    def normal():
+        return {lane: (t, make_key(rng, tables[t])) for lane in range(LANES)
+                for t in [rng.choice(admitted[lane])]}
+
+    def traffic(groups, targeted=None):
+        for _ in range(groups):
+            requests = normal()
+            if targeted:
+                for lane, request in targeted().items():
+                    requests[lane] = request
+            words = list(requests.values())
+            rng.shuffle(words)
+            case.lookups(words)
+
+    traffic(100)
+
+    # targets, each on a path that its keys follow
+    a_prefix = pick_prefix(sorted(tables[0], key=lambda p: -p.length), 15)
+    b_prefix = None
+    for prefix in sorted(tables[0], key=lambda p: p.length):
+        if prefix.length >= 15 and case.path_node(0, 0, prefix, 2)[:2] != case.path_node(0, 0, a_prefix, 2)[:2]:
+            b_prefix = prefix
+            break
+    if b_prefix is None:
+        raise ModelError("table 0 needs two level-2 nodes")
+    a_tile, a_index, _ = case.path_node(0, 0, a_prefix, 2)
+    b_tile, b_index, _ = case.path_node(0, 0, b_prefix, 2)
+
+    c_prefix = pick_prefix(tables[1], 20)
+    c_tile, c_index, _ = case.path_node(1, 1, c_prefix, 3)
+    r1_prefix = pick_prefix(tables[5], 5)
+    r1_index = case.result_address(1, 5, r1_prefix) >> 3
+
+    # the misrouting node must lie off the path to the level-8 error
+    e_prefix = pick_prefix(sorted(tables[6], key=lambda p: -p.length), 45)
+    e_tile, e_index, _ = case.path_node(2, 6, e_prefix, 8)
+    d_prefix = None
+    for prefix in sorted(tables[2], key=lambda p: -p.length):
+        if prefix.length >= 25 and case.path_node(2, 2, prefix, 4)[:2] != case.path_node(2, 6, e_prefix, 4)[:2]:
+            d_prefix = prefix
+            break
+    if d_prefix is None:
+        raise ModelError("table 2 needs a level-4 node off the deep path")
+    d_tile, d_index, d_node = case.path_node(2, 2, d_prefix, 4)
+
+    g_prefix = pick_prefix(sorted(tables[3], key=lambda p: -p.length), 64)
+    g_tile, g_index, _ = case.path_node(3, 3, g_prefix, 12)
+    r3_prefix = pick_prefix(tables[7], 8)
+    r3_index = case.result_address(3, 7, r3_prefix) >> 3
+    result_tile = case.layouts[0].result_tile
+
+    targets = {
+        0: [(0, a_prefix), (0, b_prefix)],
+        1: [(1, c_prefix), (5, r1_prefix)],
+        2: [(2, d_prefix), (6, e_prefix)],
+        3: [(3, g_prefix), (7, r3_prefix)],
+    }
+
+    # plant
+    case.fence()
+    clean = {}
+    clean[(a_tile, 0, a_index)] = case.plant(a_tile, 0, a_index, [37])
+    clean[(b_tile, 0, b_index)] = case.plant(b_tile, 0, b_index, [122])
+    clean[(c_tile, 1, c_index)] = case.plant(c_tile, 1, c_index, [5, 100])
+    clean[(result_tile, 1, r1_index)] = case.plant(result_tile, 1, r1_index, [16, 127])
+    clean[(d_tile, 2, d_index)] = case.image.read(d_tile, 2, d_index)
+    wrong_tile = d_node.child_tile ^ 4 or d_node.child_tile ^ 2
+    misrouted = TrieNode(d_node.internal, d_node.external, wrong_tile, d_node.child_index, d_node.result_base)
+    case.node(d_tile, 2, d_index, misrouted.encode())
+    clean[(e_tile, 2, e_index)] = case.plant(e_tile, 2, e_index, [127])
+    clean[(g_tile, 3, g_index)] = case.plant(g_tile, 3, g_index, [119])
+    clean[(result_tile, 3, r3_index)] = case.plant(result_tile, 3, r3_index, [0])
+
+    flip = [0]
+
+    def targeted():
+        chosen = {}
+        for lane, choices in targets.items():
+            if rng.random() < 0.5:
+                continue
+            if lane == 0:
+                table, prefix = choices[flip[0]]
+                flip[0] ^= 1
+            else:
+                table, prefix = rng.choice(choices)
+            chosen[lane] = (table, extend(rng, prefix))
+        return chosen
+
+    traffic(150, targeted)
+
+    # every affected log after a fence
+    case.fence()
+    logs = sorted({(tile, lane) for tile, lane, index in clean}
+                  | {(case.layouts[2].level_tile(5), 2), (6, 3)})
+    for tile, lane in logs:
+        case.read_all(tile, lane, list(range(5)) + [rng.randrange(5, 16)])
+
+    # latest event and syndrome from one capture while the live log moves on
+    case.clear(a_tile, 0)
+    for k in range(21):
+        table, prefix = targets[0][k % 2]
+        requests = normal()
+        requests[0] = (table, extend(rng, prefix))
+        case.lookups(list(requests.values()))
+    case.fence()
+    case.capture(a_tile, 0)
+    case.read(a_tile, 0, 3)
+    for _ in range(10):
+        requests = normal()
+        requests[0] = (0, extend(rng, b_prefix))
+        case.lookups(list(requests.values()))
+    case.fence()
+    case.read(a_tile, 0, 4)
+    case.read(a_tile, 0, 0)
+    case.read_all(a_tile, 0, [3, 4, 0])
+
+    # clean nodes again, counts hold
+    case.fence()
+    for (tile, lane, index), node in clean.items():
+        case.node(tile, lane, index, node)
+    traffic(100, targeted)
+    case.fence()
+    for tile, lane in logs:
+        case.read_all(tile, lane, [0, 1, 2, 3])
+    return case
+
+
+def case_reset():
+    case = Case("reset", 16, "Phase 0 sets up and runs traffic, phase 1 follows a reset in mid-traffic "
+                "and starts with an unadmitted lookup and log packets before the masks are written again.")
+    rng = case.rng
+    admitted = split_tables()
+    tables = {}
+    for lane, lane_tables in admitted.items():
+        base = base_prefixes(rng, medium=6, deep=2)
+        for table in lane_tables:
+            tables[table] = derive_table(rng, base, default=(table % 2 == 1))
+    case.configure([REFERENCE_RING] * LANES, admitted, tables)
+
+    # a corrected error that outlives the reset, since banks keep their contents
+    prefix = pick_prefix(sorted(tables[1], key=lambda p: p.length), 10)
+    tile, index, _ = case.path_node(1, 1, prefix, 1)
+    case.plant(tile, 1, index, [50])
+    balanced_traffic(case, admitted, tables, 500)
+
+    case.reset()
+    case.lookup_beat(1, (1, extend(rng, prefix)))
+    case.read_all(tile, 1, range(5))
+    case.fence()
+    for lane in range(LANES):
+        mask = 0
+        for table in admitted[lane]:
+            mask |= 1 << table
+        case.mask(lane, mask)
+    balanced_traffic(case, admitted, tables, 500)
+    case.fence()
+    case.read_all(tile, 1, range(5))
+    return case
+
+
+def case_wake():
+    case = Case("wake", 15, "Node writes and log reads to every lane of every tile while all are idle "
+                "after reset, then one lookup in each lane.")
+    rng = case.rng
+    lane_table = {0: 9, 1: 2, 2: 14, 3: 7}
+    tables = {}
+    for lane, table in lane_table.items():
+        bits = rng.getrandbits(64)
+        tables[table] = [Prefix(bits, 64, rng.randrange(1, 0x8000)),
+                         Prefix(bits >> 17, 47, rng.randrange(1, 0x8000)),
+                         Prefix(rng.getrandbits(13), 13, rng.randrange(1, 0x8000))]
+    case.configure([REFERENCE_RING] * LANES, {lane: [t] for lane, t in lane_table.items()}, tables)
+    for tile in range(8):
+        for lane in range(LANES):
+            case.read_all(tile, lane, range(5))
+    for lane, table in lane_table.items():
+        case.lookup_beat(1 if lane % 2 == 0 else 2, (table, tables[table][0].bits))
+    return case
+
+
+def case_config():
+    case = Case("config", 18, "Configuration under traffic: live node rewrites, a fence before result "
+                "reuse, frame and mask rewrites, log reads of every field, and unadmitted tables.")
+    rng = case.rng
+    admitted = {lane: [lane, lane + 4] for lane in range(LANES)}
+    tables = {}
+    for lane in range(LANES):
+        base = base_prefixes(rng, medium=5, deep=2)
+        for table in admitted[lane]:
+            tables[table] = derive_table(rng, base, default=(table % 3 == 0))
+    case.configure([REFERENCE_RING] * LANES, admitted, tables, share=False)
+    lane_of = {t: lane for lane, ts in admitted.items() for t in ts}
+
+    # a corrected error so that the polled log moves
+    error_prefix = pick_prefix(sorted(tables[1], key=lambda p: p.length), 10)
+    error_tile, error_index, _ = case.path_node(1, 1, error_prefix, 1)
+    case.plant(error_tile, 1, error_index, [61])
+
+    def mix(groups, hot=()):
+        for _ in range(groups):
+            requests = []
+            for lane in range(LANES):
+                picks = [(t, p) for t, p in hot if lane_of[t] == lane]
+                if picks and rng.random() < 0.6:
+                    table, prefix = rng.choice(picks)
+                    requests.append((table, extend(rng, prefix)))
+                else:
+                    table = rng.choice(admitted[lane])
+                    requests.append((table, make_key(rng, case.tables[(lane, table)])))
+            if rng.random() < 0.45:
+                requests.append((rng.randint(8, 15), rng.getrandbits(64)))
+            rng.shuffle(requests)
+            case.lookups(requests)
+
+    mix(100)
+
+    # live value rewrites, seen old or new by lookups in flight
+    case.fence()
+    p0 = pick_prefix(sorted(case.tables[(0, 0)], key=lambda p: -p.length), 8)
+    p2 = pick_prefix(case.tables[(2, 2)], 5)
+    hot = [(0, p0), (2, p2)]
+    mix(30, hot)
+    p0 = case.set_value(0, 0, p0, rng.randrange(1, 0x8000))
+    p2 = case.set_value(2, 2, p2, rng.randrange(1, 0x8000))
+    mix(60, [(0, p0), (2, p2)])
+
+    # a prefix added to a live node, results first
+    added = None
+    for prefix in sorted(case.tables[(1, 5)], key=lambda p: -p.length):
+        level = (prefix.length - 3) // 5
+        if prefix.length < 10 or level >= LAST_LEVEL:
+            continue
+        bits = prefix.bits >> (prefix.length - 5 * level - 3)
+        candidate = Prefix(bits, 5 * level + 3, rng.randrange(1, 0x8000))
+        if all((q.bits, q.length) != (candidate.bits, candidate.length) for q in case.tables[(1, 5)]):
+            added = candidate
+            break
+    _, _, node = case.trie_node(1, 5, added.bits, added.length)
+    mix(20, [(5, added)])
+    case.relocate(1, 5, added.bits, added.length,
+                  case.layouts[1].allocate_results(popcount(node.internal) + 1), added)
+    mix(60, [(5, added)])
+
+    # log polled under traffic while the live log moves
+    case.fence()
+    case.capture(error_tile, 1)
+    for field_number in range(16):
+        case.read(error_tile, 1, field_number)
+        mix(6, [(1, error_prefix)])
+    case.capture(3, 2)
+    mix(6)
+    case.read(3, 2, 0)
+    case.read(3, 2, 3)
+    case.fence()
+    case.capture(error_tile, 1)
+    case.read(error_tile, 1, 0)
+    case.read(error_tile, 1, 3)
+    case.read(error_tile, 1, 4)
+
+    # move a result block, fence, then reuse its old address
+    px = pick_prefix(sorted(case.tables[(2, 6)], key=lambda p: -p.length), 5)
+    _, _, x_node = case.trie_node(2, 6, px.bits, px.length)
+    mix(20, [(6, px)])
+    new_base = case.layouts[2].allocate_results(popcount(x_node.internal))
+    old_base, _ = case.relocate(2, 6, px.bits, px.length, new_base)
+    mix(40, [(6, px)])
+    case.fence()
+    reuse = None
+    for prefix in sorted(case.tables[(2, 6)], key=lambda p: -p.length):
+        for level in range(1, min(prefix.length // 5, LAST_LEVEL)):
+            _, _, node = case.path_node(2, 6, prefix, level)
+            if node.internal == 0:
+                reuse = Prefix(prefix.bits >> (prefix.length - 5 * level - 2), 5 * level + 2,
+                               rng.randrange(1, 0x8000))
+                break
+        if reuse:
+            break
+    case.relocate(2, 6, reuse.bits, reuse.length, old_base, reuse)
+    mix(60, [(6, px), (6, reuse)])
+
+    # mask and frame rewrites wait for the lane to drain
+    case.mask(1, 1 << 1)
+    mix(20)
+    case.mask(1, 1 << 1 | 1 << 5)
+    case.mask(3, 0)
+    mix(40)
+    order = [4, 6, 0, 2, 1, 7, 5, 3]
+    case.frame(3, order)
+    scratch = Image()
+    case.layouts[3] = compile_lane(scratch, 3, order, {t: case.tables[(3, t)] for t in admitted[3]}, share=False)
+    case.write_nodes(scratch)
+    case.mask(3, 1 << 3 | 1 << 7)
+    mix(100)
+
+    # packets without a response and words of table 15 outside a packet
+    case.idle_packet(0)
+    case.idle_packet(9)
+    case.idle_packet(15)
+    case.lookup_beat(1, (CONFIG_TABLE, rng.getrandbits(64)))
+    case.lookup_beat(3, (0, make_key(rng, case.tables[(0, 0)])), (CONFIG_TABLE, rng.getrandbits(64)))
+    case.lookup_beat(2, (CONFIG_TABLE, rng.getrandbits(64)))
+    mix(20)
+    case.fence()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "all_tables": case_all_tables,
+    "one_lane": case_one_lane,
+    "schedule": case_schedule,
+    "ecc": case_ecc,
+    "config": case_config,
+    "reset": case_reset,
+    "wake": case_wake,
+}
+
+
+# output
+
+def expect_lines(words):
+    wide = any(len(alternatives) > 1 for alternatives in words)
+    lines = []
+    for alternatives in words:
+        if not wide:
+            lines.append(f"{alternatives[0]:08x}")
+            continue
+        for k, word in enumerate(alternatives):
+            if len(alternatives) == 1:
+                lead = 0
+            elif k == 0:
+                lead = 1
+            elif k == len(alternatives) - 1:
+                lead = 2
+            else:
+                lead = 3
+            lines.append(f"{lead:x}{word:08x}")
+    return lines
+
+
+def write_case(case, root):
+    expected = Evaluator(case).run()
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    for name in os.listdir(folder):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(folder, name))
+    sizes = []
+    for phase, ((beats, ops), words) in enumerate(zip(case.phases, expected)):
+        suffix = "" if phase == 0 else f"_{phase}"
+        stream = [beat_hex(beat) for beat in beats]
+        expect = expect_lines(words)
+        with open(os.path.join(folder, f"stream{suffix}.hex"), "w") as handle:
+            handle.write("\n".join(stream) + "\n")
+        with open(os.path.join(folder, f"expect{suffix}.hex"), "w") as handle:
+            handle.write("\n".join(expect) + ("\n" if expect else ""))
+        with open(os.path.join(folder, f"counts{suffix}.hex"), "w") as handle:
+            handle.write(f"{len(stream):08x}\n{len(expect):08x}\n")
+        sizes.append((len(stream), len(expect), case.node_writes[phase],
+                      sum(1 for op in ops if op.kind == "lookup"),
+                      sum(1 for w in words if len(w) > 1)))
+    with open(os.path.join(folder, "README"), "w") as handle:
+        handle.write(case.summary + "\n")
+        handle.write("Generated by the reference model's generator (python3 -m model.generate), not edited by hand.\n")
+    return sizes
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the test vectors of tests/cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                      "tests", "cases"))
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    args = parser.parse_args(argv)
+    for name in args.case or list(CASES):
+        sizes = write_case(CASES[name](), args.out)
+        for phase, (beats, lines, nodes, lookups, alternatives) in enumerate(sizes):
+            print(f"{name:12s} phase {phase}: {beats} beats, {lines} expect lines, {nodes} node writes, "
+                  f"{lookups} lookups, {alternatives} with alternatives")
+
+
+if __name__ == "__main__":
+    main()
