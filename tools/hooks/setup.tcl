@@ -1,0 +1,2 @@
+# placement and repair effort for every stage
+set_effort normal
