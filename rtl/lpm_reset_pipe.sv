@@ -1,0 +1,28 @@
+module lpm_reset_pipe #(
+  parameter int TILES = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  output logic             hub_reset,
+  output logic [TILES-1:0] tile_rst_n,
+  output logic             cluster_ready
+);
+
+  logic edge_rst_n;
+  logic hub_rst_n;
+
+  // west edge, hub, hub side of each tile port
+  always_ff @(posedge clk) begin
+    edge_rst_n <= rst_n;
+    hub_rst_n <= edge_rst_n;
+    tile_rst_n <= {TILES{hub_rst_n}};
+  end
+
+  // same stage as the register inside each tile, the last to leave reset
+  always_ff @(posedge clk) begin
+    cluster_ready <= tile_rst_n[0];
+  end
+
+  assign hub_reset = ~hub_rst_n;
+
+endmodule
