@@ -58,7 +58,9 @@
       "+test=reset",
       "+test=wake",
       "+test=stalls +seed=3",
-      "+test=schedule"
+      "+test=schedule",
+      "+test=stalls +seed=7 +case=config",
+      "+test=stalls +seed=11 +case=ecc"
     ]
   },
   "spec": "doc/specification.rst",
