@@ -194,7 +194,8 @@ where d is the tile at which it is placed.
   and corrects a single error. An uncorrectable node ends the walk.
 - The longest internal prefix (length 4 down to 0) whose bit is set
   matches. The best match becomes valid with address result base plus the
-  number of internal bitmap bits set below the matching bit. A node with no
+  number of internal bitmap bits set below the matching bit, as an 11-bit
+  sum. A node with no
   matching prefix leaves the best match as it was.
 - If the external bit of the chunk is set, the pointer becomes child base
   plus the number of external bitmap bits set below the chunk, as an 11-bit
@@ -204,7 +205,10 @@ where d is the tile at which it is placed.
   result node at the best match's index, checks it, and takes the value
   that bits 2:0 of the address select. The value replaces key bits 14:0.
 
-A lookup with an uncorrectable node or a misroute returns code 2. One with
+A misroute or an uncorrectable node at a trie slot ends the walk and
+leaves the pointer and the best match as they were. An uncorrectable result
+node at slot 15 also returns code 2 with value 1. A lookup with an
+uncorrectable node or a misroute returns code 2. One with
 no best match returns code 0. Otherwise it returns code 1 and the value.
 
 Contexts and tile ports
@@ -242,7 +246,7 @@ Port                          Dir    Function
 ``cfg_valid``                 in     a configuration beat on ``cfg_data``
 ``cfg_data[31:0]``            in     configuration beat
 ``cfg_ack``                   out    one-cycle pulse: the command is done
-``cfg_rdata[15:0]``           out    log field, valid with ``cfg_ack`` of a log read
+``cfg_rdata[15:0]``           out    log field in bits 14:0 (bit 15 is 0), valid with ``cfg_ack`` of a log read
 ``tile_id[2:0]``              in     the tile's number, held constant
 ``scan_en``                   in     scan shift enable
 ``scan_in[3:0]``              in     scan chain inputs
@@ -266,13 +270,17 @@ Header      Field
 ========== ============================================================
 
 The data beats of a node write carry node bits 31:0, 63:32, 95:64 and
-127:96 in that order.
+127:96 in that order. Only cycles with ``cfg_valid`` high count as beats.
+The tile acknowledges every command, and commands 0 and 5 to 15 have no
+other effect. The top waits for ``cfg_ack`` after every command.
 
 ECC log
 -------
 
 Each lane of each tile keeps a live log and a holding register that a
-capture fills. Counts saturate at 32767. An event is a corrected node, an
+capture fills. A read returns the holding register, which is 0 until the
+first capture after reset. A clear sets the live counts to 0 and the latest
+event to none. Counts saturate at 32767. An event is a corrected node, an
 uncorrectable node or a misroute. A log read returns one 15-bit field of
 the holding register.
 
@@ -288,6 +296,9 @@ Field   Contents
         of a misroute
 5-15    0
 ====== ===================================================================
+
+The node index of a misroute is the pointer's index. An event at slot 15
+is logged with the index of the result node.
 
 Frame table and masks
 ---------------------
@@ -306,7 +317,9 @@ whose table no lane admits joins the first lane with a non-zero mask and
 room, and is placed like a lookup. When every mask is 0 it is answered
 through the response queue instead. A destination that may take a key
 takes the head of its lane's queue when the context selected for it is
-empty or retiring. A lane places at most one key a cycle, and the cluster
+empty or retiring. Where one entry lets several destinations of a lane take
+a key, the lowest-numbered one that can takes it. A lane places at most one
+key a cycle, and the cluster
 at most two.
 
 Reset
@@ -314,6 +327,7 @@ Reset
 
 ``rst_n`` must be held low for at least 8 cycles. The frame counter,
 contexts, queues, pending configuration, table masks and ECC logs are
-reset. Bank contents and frame entries keep their values. No result leaves
+reset, and so are the log holding registers. Bank contents, frame entries
+and the held low half of a node write keep their values. No result leaves
 in a cycle in which ``rst_n`` is low, and ``key_ready`` stays low until
 every stage of the cluster has left reset.
