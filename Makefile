@@ -5,6 +5,7 @@ LEVELS := $(TILE) $(TOP)
 BUILD := build
 KIT_DIR := $(BUILD)/kit
 FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
 
 SYNTH_THREADS := 4
 PNR_THREADS := 8
@@ -15,7 +16,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 export FLOW_HOME KIT_DIR PNR_HOOK_DIR
 
-.PHONY: all kit synth-tile synth-top floorplan-tile place-tile check-withdrawn check-floorplan clean
+.PHONY: all kit synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile check-withdrawn check-floorplan clean
 
 all: place-tile synth-top
 
@@ -71,6 +72,67 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_floorplan.odb $(COMMON_SETUP) \
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) -log $(TILE_DIR)/3_place.log flow/common/place.tcl
 	$(MAKE) --no-print-directory picture LEVEL=$(TILE) STAGE=3_place
 
+cts-tile: $(TILE_DIR)/4_cts.odb
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb $(COMMON_SETUP) flow/common/cts.tcl constraints/$(TILE).func.sdc
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) -log $(TILE_DIR)/4_cts.log flow/common/cts.tcl
+	$(MAKE) --no-print-directory picture LEVEL=$(TILE) STAGE=4_cts
+
+route-tile: $(TILE_DIR)/5_route.odb
+
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb $(COMMON_SETUP) flow/common/route.tcl
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) -log $(TILE_DIR)/5_route.log flow/common/route.tcl
+	$(MAKE) --no-print-directory picture LEVEL=$(TILE) STAGE=5_route
+
+final-tile: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.func.summary $(TILE_DIR)/6_final.shift.summary
+gds-tile: $(TILE_DIR)/6_final.gds
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(COMMON_SETUP) flow/common/final.tcl constraints/$(TILE).func.sdc
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) -log $(TILE_DIR)/6_final.log flow/common/final.tcl
+	$(MAKE) --no-print-directory picture LEVEL=$(TILE) STAGE=6_final
+
+# extracted timing of each mode at both corners
+$(TILE_DIR)/6_final.%.summary: $(TILE_DIR)/6_final.odb flow/common/timing.tcl constraints/$(TILE).%.sdc
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) STAGE=6_final MODE=$* $(PNR) $(PNR_FLAGS) \
+	  -log $(TILE_DIR)/6_final.$*.log flow/common/timing.tcl
+
+# GDS: the routed DEF merged with the cells' layouts by KLayout. The memories have no
+# layout and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef
+TILE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_DIR)/6_final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TILE_LAYOUT_LEFS) --reference-dir $(TILE_DIR)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TILE) -rd in_def=$(TILE_DIR)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE_DIR)/6_final.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/6_final.gds.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/6_final.gds.log; exit 1; }
+
+# Views for the top, each corner in a session of its own so that the fast model keeps
+# its own delays. VIEW_STAGE=4_cts gives early views from the clock tree database.
+VIEW_STAGE ?= 6_final
+VIEWS_DIR := $(TILE_DIR)/views
+TILE_VIEWS := $(VIEWS_DIR)/$(TILE).lef $(VIEWS_DIR)/$(TILE).slow.lib $(VIEWS_DIR)/$(TILE).fast.lib
+
+views-tile: $(TILE_VIEWS)
+
+$(VIEWS_DIR)/$(TILE).slow.lib $(VIEWS_DIR)/$(TILE).lef &: $(TILE_DIR)/$(VIEW_STAGE).odb flow/common/views.tcl $(COMMON_SETUP) \
+    constraints/$(TILE).func.sdc
+	mkdir -p $(VIEWS_DIR)
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) STAGE=$(VIEW_STAGE) CORNER=slow $(PNR) $(PNR_FLAGS) \
+	  -log $(VIEWS_DIR)/slow.log flow/common/views.tcl
+
+$(VIEWS_DIR)/$(TILE).fast.lib: $(TILE_DIR)/$(VIEW_STAGE).odb flow/common/views.tcl $(COMMON_SETUP) \
+    constraints/$(TILE).func.sdc
+	mkdir -p $(VIEWS_DIR)
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) STAGE=$(VIEW_STAGE) CORNER=fast $(PNR) $(PNR_FLAGS) \
+	  -log $(VIEWS_DIR)/fast.log flow/common/views.tcl
+
 # pictures from the DEF, since the layout database is not portable between the tools
 
 .PHONY: picture
@@ -91,3 +153,6 @@ clean:
 
 # top-level flow
 -include flow/$(TOP)/cluster.mk
+
+include ci.mk
+include tools/checks.mk

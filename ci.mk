@@ -2,9 +2,9 @@ SIGNOFF ?= signoff
 CI_CORES := 6
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks model-test cases
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks ci-equiv model-test cases
 
-ci: ci-model ci-function ci-flow ci-early ci-checks
+ci: ci-model ci-function ci-flow ci-early ci-checks ci-equiv
 
 # reference model
 
@@ -26,7 +26,7 @@ ci-function:
 
 # the flow at full size, as far as it goes at each level
 
-CI_TILE_STAGE ?= 3_place
+CI_TILE_STAGE ?= 6_final
 CI_TOP_STAGE ?= 3_place
 
 ci-flow: kit
@@ -43,3 +43,9 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) --no-print-directory check-floorplan check-withdrawn
+
+# the last netlist of the flow at each level against the RTL
+
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_NETLIST=$(BUILD)/$(TILE)/$(CI_TILE_STAGE).v
+	$(MAKE) --no-print-directory equiv-top EQUIV_TOP_NETLIST=$(BUILD)/$(TOP)/$(CI_TOP_STAGE).v

@@ -58,7 +58,7 @@
    "+test=ecc",
    "+test=reset",
    "+test=wake",
-   "+test=stalls +seed=2",
+   "+test=stalls +seed=3",
    "+test=schedule",
    "+test=stalls +seed=7 +case=config",
    "+test=stalls +seed=11 +case=ecc"

@@ -19,14 +19,21 @@ foreach name [split [string trim [read [open $kit/memories.txt]]] "\n"] {
     read_lef $kit/lef/$name.lef
 }
 
-# slow corner timing
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] end]
+# timing corners, the slow one alone unless the stage names more
+if {![info exists corners]} { set corners slow }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+        }
     }
-}
-foreach name [split [string trim [read [open $kit/memories.txt]]] "\n"] {
-    read_liberty $kit/lib/$name.lib
+    # the memories have a typical view only, which stands in at every corner
+    foreach name [split [string trim [read [open $kit/memories.txt]]] "\n"] {
+        read_liberty {*}$corner_option $kit/lib/$name.lib
+    }
 }
 
 # views of hardened blocks that a level places
@@ -40,6 +47,7 @@ proc read_stage {stage} {
     read_db $::build_dir/$stage.odb
     read_sdc constraints/$::level.func.sdc
     source $::platform/setRC.tcl
+    if {[info exists ::clock_wire_layer]} { set_wire_rc -clock -layer $::clock_wire_layer }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -81,6 +89,55 @@ proc report_stage {stage} {
     puts $summary "area_um2 [format %.1f $area]"
     puts $summary "cells $cells"
     close $summary
+}
+
+
+# latency of a clock pin at one corner, midway between early and late, in ps
+proc clock_pin_latency {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Insertion delay and spread of the register tree, the bank clock tap and the bank
+# inputs, at each corner of the session.
+proc report_clock_figures {stage} {
+    set file [open $::build_dir/$stage.clock.rpt w]
+    set macros [get_cells -filter "ref_name == $::macro_master_name"]
+    set macro_clocks [get_pins -of_objects $macros -filter "name == clk"]
+    set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+    set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+    set register_clocks {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_master_name} { lappend register_clocks $pin }
+    }
+    foreach corner $::corners {
+        set latencies [lsearch -all -inline -not [lmap pin $register_clocks { clock_pin_latency $pin $corner }] {}]
+        set registers [mean $latencies]
+        set low [tcl::mathfunc::min {*}$latencies]
+        set high [tcl::mathfunc::max {*}$latencies]
+        set banks [mean [lmap pin $macro_clocks { clock_pin_latency $pin $corner }]]
+        set slack {}
+        foreach {name side pins} [list hold min [list -to $macro_inputs] setup max [list -to $macro_inputs] \
+                read max [list -through $macro_outputs] worst_hold min {} worst_setup max {}] {
+            dict set slack $name [get_property [lindex [find_timing_paths -path_delay $side {*}$pins -scenes $corner] 0] slack]
+        }
+        set line [format "%s: registers %d, insertion mean %.1f ps, min %.1f, max %.1f, spread %.1f; banks %.1f ps, tap %.1f ps;\
+            bank input hold %.1f ps, setup %.1f ps; read path setup %.1f ps; worst hold %.1f ps, worst setup %.1f ps" \
+            $corner [llength $latencies] $registers $low $high [expr {$high - $low}] $banks [expr {$registers - $banks}] \
+            {*}[dict values $slack]]
+        puts "$stage $line"
+        puts $file $line
+        foreach check {-setup -hold} {
+            with_output_to_variable skew { report_clock_skew $check -scenes $corner -digits 1 }
+            puts $file $skew
+        }
+    }
+    close $file
 }
 
 run_hook setup

@@ -10,6 +10,14 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
 
+# The first pins of a macro's pin edge lie 48 nm above its bottom, too near the
+# obstruction of a macro stacked right below, so the pair is kept a halo apart. The
+# gap is a whole number of rows that also keeps the upper macro's pins on the M4 tracks.
+set pin_track_pitch [expr {round([[[ord::get_db_tech] findLayer M4] getPitch])}]
+set gap_rows [expr {int(ceil($macro_halo / $row_height))}]
+while {round($gap_rows * $row_height * $dbu) % $pin_track_pitch} { incr gap_rows }
+set stack_gap [expr {$gap_rows * $row_height}]
+
 # cell area as placed after the scan swap
 set cell_area 0.0
 set macro_area 0.0
@@ -29,7 +37,7 @@ foreach inst [$block getInsts] {
 # keeps the cell rails off the die edge. Rows come in pairs so that both edges are VSS.
 set cell_sum [expr {$cell_area + $macro_area}]
 set fill_height [expr {(-$core_margin * ($aspect - 1) + sqrt(pow($core_margin * ($aspect - 1), 2) + 4 * $aspect * $cell_sum / $utilization)) / (2 * $aspect)}]
-set stack_height [expr {2 * $macro_height + 2 * $macro_halo}]
+set stack_height [expr {2 * $macro_height + 2 * $macro_halo + $stack_gap}]
 set core_height [expr {ceil(max($fill_height, $stack_height) / (2 * $row_height)) * 2 * $row_height}]
 set height [expr {$core_height + 2 * $core_margin}]
 set width [expr {ceil($aspect * $height / $site_width) * $site_width}]
@@ -61,7 +69,7 @@ foreach inst [$block getInsts] {
         set x [expr {$core_margin + ($lane + 1) * $slice_width - $macro_width}]
         set orientation R0
     }
-    set y [expr {$half eq "low" ? $bottom : $bottom + $macro_height}]
+    set y [expr {$half eq "low" ? $bottom : $bottom + $macro_height + $stack_gap}]
     set x [expr {round($x * $dbu) / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }

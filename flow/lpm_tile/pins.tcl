@@ -1,9 +1,12 @@
 # Every port sits on the north edge on M5, on every other track. Each lane's context
 # ports, interleaved bit by bit, and its scan pair sit above the middle of its slice.
 # The shared ports sit at the middle of the tile, between lanes 1 and 2.
+# The pins go on the routing tracks of the platform, whose offset differs from the
+# layer's own in the technology LEF. A pin between tracks cannot be reached cleanly.
 set layer [[ord::get_db_tech] findLayer $pin_layer]
-set track_pitch [expr {double([$layer getPitch]) / $dbu}]
-set track_offset [expr {double([$layer getOffset]) / $dbu}]
+set tracks [[$block findTrackGrid $layer] getGridX]
+set track_offset [expr {double([lindex $tracks 0]) / $dbu}]
+set track_pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
 set pin_pitch [expr {$pin_pitch_tracks * $track_pitch}]
 set pin_width [expr {double([$layer getWidth]) / $dbu}]
 set pin_y [expr {$height - $pin_depth / 2}]

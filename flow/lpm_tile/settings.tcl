@@ -22,6 +22,8 @@ set strap_pitch 5.4
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_layer_range M2-M6
+set route_adjustment 0.25
 
 # scan
 set scan_chains 4
@@ -35,3 +37,23 @@ set port_buffer BUFx2_ASAP7_75t_L
 # placement
 set place_density 0.62
 set max_fanout 24
+
+# clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 and M6
+# at about 19, so clock wires are estimated as M5 from the tree on.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 55
+set clock_max_skew 30
+
+# bank clock tap
+set bank_tap_root BUFx16f_ASAP7_75t_L
+set bank_tap_buffer BUFx12f_ASAP7_75t_L
+
+# timing repair after the tree
+set hold_margin 8
+set setup_margin 5
+
+# fill, in both thresholds that the cells use
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -1,0 +1,90 @@
+Tile sign-off
+=============
+
+The routed tile was signed off with ``signoff run signoff/lpm_tile.toml``
+on the final DEF and GDS, in both modes (``func`` at 709 ps, ``shift`` at
+5 ns) at SS, TT and FF. The bench is the cluster testbench with the tile
+seen as ``dut.u_tile0``. The supplies are fed at 234 points a net on the M6
+straps, where the top's M7 straps (10.8 um apart, VDD and VSS alternating)
+cross them.
+
+First run
+---------
+
+::
+
+    FAIL  structure    fail constant_output: cfg_rdata[15]
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    FAIL  ir           fail drop/VDD: 1.2173 % (at most 1), 8.52 mV at bank_clock_lane22018 (89.802, 76.41)
+                       fail drop/VSS: 1.104 % (at most 1), 7.73 mV at bank_clock_lane22018 (89.802, 76.14)
+    ERROR record       runs/signoff.csv has no row for lpm_tile
+    SIGNOFF FAIL lpm_tile (not signed off): 24 passed; failed: mutants, structure, ir, record
+
+Bit 15 of ``cfg_rdata`` is 0 by the Interface document (log fields are 15
+bits wide), so it is listed under ``[[allow]]`` with that reason. The IR
+drop came from the rail at a tap buffer, and the cause and fix are in the
+tile routing record. The run also added 1.8 mW to each memory on top of the
+3.9 mW that its Liberty gives in the workload. That counted the memory twice,
+and the addition was removed. It did not move the drop.
+
+Second run
+----------
+
+The second run was made on the layout with the tap root at the clock pin,
+with ``--record``, which wrote the main figures to ``runs/signoff.csv``::
+
+    OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  ir           0.58686 %, 4.108 mV
+    SIGNOFF OPEN lpm_tile (not signed off): 26 passed; open: mutants
+
+=============================== ============== ==============
+Figure                           First run      Second run
+=============================== ============== ==============
+setup slack, func SS             +1.3 ps        +3.4 ps
+hold slack, func FF              +0.2 ps        +4.0 ps
+hold slack, func SS              +13.5 ps       +15.1 ps
+clock latency, SS                194.3 ps       160.7 ps
+clock skew                       15.6 ps        16.2 ps
+clock-pin slew, TT               38.4 ps        38.7 ps
+IR drop                          1.22%          0.59%
+power (workload, TT)             56.0 mW        41.6 mW
+router violations, DRC           0, 0           0, 0
+placed cells                     16,889         16,774
+verdict                          FAIL           OPEN
+=============================== ============== ==============
+
+The power of the first run includes the 14.4 mW that counted the memories
+twice.
+
+Open item
+---------
+
+The mutants check is the only miss, and it is a miss of the testbench. Five
+survivors among the 30 drawn over all modules:
+
+============================================ =====================================================
+Place                                         Mutant
+============================================ =====================================================
+``rtl/lpm_lane.sv:225``                       ``double_error`` stuck at 0 in ``update_best``
+``rtl/lpm_lane.sv:81``                        ``at_tile`` stuck at 1 in ``misroute``
+``rtl/lpm_tile_config.sv:33``                 the capture decode stuck at 1 for lane 1
+``rtl/lpm_lane.sv:199`` (lane 1, bit 1)       ``prefix_position`` stuck at 0 in ``prefix_below``
+``rtl/lpm_lane.sv:199`` (lane 2, bit 2)       ``prefix_position`` stuck at 0 in ``prefix_below``
+============================================ =====================================================
+
+These point at tests that the cluster testbench lacks: a double-bit error in
+a node whose internal prefix matches (the best match must not change), a
+child pointer whose tile field differs from the tile that the context
+reaches next (the misroute flag and result code 2), a capture of lane 1's
+log followed by other header commands and a read of the copy, and internal
+prefixes whose popcount below the match depends on bits 1 and 2 of the
+position. The control survivors (``r2_context[111]`` stuck at 1, ``~reset``
+stuck at 0 before ``to_next``) leave the control class at 18 of 20 caught,
+within its bar.
+
+Not run
+-------
+
+Flat timing of the tile inside the top, the project's own scan shift
+simulation and its four-state check after reset were not run for this
+record.
