@@ -82,6 +82,12 @@ the west edge for ``u_tile3``, against the 285 ps output budget::
     14 inverters (INVx6 to INVx8, SLVT)
     scan_out[3] (out)                452.9   required 403.0   slack -49.9
 
+The ``scan_out`` paths also hold back the repair of the functional ones. In
+an experiment on the ``top_place_11`` floorplan, with ``scan_in`` and
+``scan_out`` made false paths in the functional mode for that session only,
+placement ended with +28.1 ps on every functional endpoint, no failing
+endpoint and +2.6 ps of hold (``top_place_12``).
+
 Current figures
 ---------------
 
@@ -105,8 +111,16 @@ key stream inputs                +190.0 ps        at the edge fence
 hold (ideal clocks)              +20.9 ps
 =============================== ================ =============================
 
-SLVT cells are 2.6% of the top's cells. Placement took 73 s, global routing
-2.5 minutes.
+These figures are from ``top_place_9``. ``top_place_11`` ran the same
+netlist and floorplan (the floorplan DEF is identical) through the make
+targets and placed differently: -53.2 ps overall, the worst functional path
+-43.5 ps on the select of a crossbar lane's intake multiplexer, whose fanout
+of 112 was buffered as a chain of five small buffers. Global placement is
+not repeatable from run to run here, so single runs differ by some 10 ps.
+
+SLVT cells are 2.6% to 3.5% of the top's cells. The floorplan takes 10 s,
+placement 45 to 75 s, the path report 20 s, global routing 1.2 to 2.5
+minutes and the congestion map 6 minutes.
 
 Not yet run: the clock tree, hold with a built tree and at the fast corner,
 detailed routing, the static drop of the grid, and the shift mode.
