@@ -11,25 +11,50 @@ budgets in the Specification.
 Views
 -----
 
-The Makefile builds the hand-off views of both levels from a clean checkout
-under ``build/``. None of them is kept in the repository.
+The Makefile builds the views from a clean checkout under ``build/``. None
+of them is kept in the repository. The tile's flow runs to its hand-off
+views:
 
-==================== ===================================================================
-View                  Contents
-==================== ===================================================================
-GDS                   the routed layout, with the tiles and the memory macros merged
-LEF                   the abstract: outline with the notch, pins, blockages and supply
-                      pins
-Liberty               the timing model of the block at each sign-off corner (SS and FF)
-netlist               the final Verilog netlist, with the tiles as instances of
-                      ``lpm_tile``
-SPEF                  extracted parasitics of the top
-SDC                   the constraints of each mode (``func`` and ``shift``)
-==================== ===================================================================
+=============================================== ============================================
+File                                             Contents
+=============================================== ============================================
+``build/lpm_tile/views/lpm_tile.lef``            abstract: outline, 962 pins on M5 at the
+                                                 north edge, VDD and VSS on M6, obstructions
+``build/lpm_tile/views/lpm_tile.slow.lib``       timing model at SS, from extracted wires
+``build/lpm_tile/views/lpm_tile.fast.lib``       timing model at FF, from extracted wires
+``build/lpm_tile/6_final.gds``                   routed layout merged with the cells; the
+                                                 memories stay empty cells
+``build/lpm_tile/6_final.def``                   routed layout
+``build/lpm_tile/6_final.v``                     final netlist
+``build/lpm_tile/6_final.spef``                  extracted parasitics
+=============================================== ============================================
 
-The same set is built for ``lpm_tile``. The cluster's netlist refers to the
-tile as a module, and its GDS contains the tile's layout, so the tile's views
-are needed only to time or check the cluster flat.
+The cluster's flow runs through placement and global routing, and its
+hand-off views are not built yet. Its netlist refers to the tile as a
+module, and its GDS will contain the tile's layout, so the tile's views are
+needed only to time or check the cluster flat. The constraints of the two
+modes are ``constraints/lpm_cluster.func.sdc`` and
+``constraints/lpm_cluster.shift.sdc``.
+
+=============================== ==========================================================
+Target                           Result
+=============================== ==========================================================
+``kit``                          the derived memory set
+``synth-tile``, ``synth-top``    netlist of each level
+``floorplan-tile`` to            tile database after each stage
+``final-tile``
+``gds-tile``, ``views-tile``     the tile's GDS, LEF and Liberty views
+``floorplan-top``,               top database after floorplan and placement, and the
+``place-top``,                   band's busiest cut from global routing
+``congestion-top``
+``check-floorplan``,             the tile's floorplan and scan check, and the check that
+``check-withdrawn``              no build output holds the withdrawn memory shape
+``equiv-tile``, ``equiv-top``    equivalence of each level's last netlist with the RTL
+``sim-xcheck``,                  four-state testbench runs from reset and from random
+``sim-random-start``             start states
+``scan-tile``, ``scan-top``      scan shift through every chain of a level
+``ci``                           the model tests, testbench, flow and checks of both levels
+=============================== ==========================================================
 
 The memories come from the kit's memory set as derived by the kit
 preparation step, without the withdrawn 256 x 128 shape. No view of the
@@ -65,8 +90,9 @@ any other input. It must be held low for at least the minimum given in the
 Interface document, section Reset, while ``clk`` runs. The block resets its
 queues, contexts, masks and logs, but keeps its bank contents and frame
 entries. After reset every table mask is 0, so the block returns only
-no-admit errors until software has written the masks again. ``key_ready`` is low during reset and for some cycles after it, and
-no result leaves during reset.
+no-admit errors until software has written the masks again. ``key_ready`` is
+low during reset and for a few cycles after it (see the Specification,
+section Verification figures), and no result leaves during reset.
 
 Power
 -----
@@ -74,35 +100,38 @@ Power
 ============ ==================================== =====================================
 Level         Grid                                 Supply pins
 ============ ==================================== =====================================
-cluster       M7, M8 and M9                        VDD and VSS on M9
+cluster       M5 and M6 in the hub band, M7 over   VDD and VSS on M9
+              tiles and band, M8 and M9
 tile          straps on M5 and M6                  VDD and VSS on M6
 ============ ==================================== =====================================
 
 Static IR drop within the block is held to 3% of each rail from its supply
 pins: 1.0% within a tile and 2.0% in the top. Drops in the chip grid above
-the block come on top of this. The IR analysis assumes 1.8 mW for each
-active macro, and the block has 64 macros.
+the block come on top of this. The IR analysis takes each memory's power
+from its Liberty view, and the block has 64 memories.
 
 Outline and pins
 ----------------
 
-The block is an L in a 2:1 bounding box, about 970 x 485 um for a tile 100
-um tall. The northeast quarter is notched for the exact-match table block,
-which the chip places in it. The exact outline is in the LEF.
+The block is an L in a 2:1 bounding box of 956.88 x 478.44 um. The
+northeast quarter, from x 478.656 um and y 239.220 um, is notched for the
+exact-match table block, which the chip places in it. The exact outline is
+in the LEF.
 
-The key and result pins are on the west edge, at the height of the hub band
-in the lower half of the block, next to the edge registers of both streams.
+All ports are on the west edge on M4, within the height of the hub band in
+the lower half of the block, next to the edge registers of both streams.
 The tiles' ports face the hub band inside the block and are not visible at
 the boundary.
 
 Scan
 ----
 
-The block is full scan with 8 chains, from ``scan_in[k]`` to
-``scan_out[k]``. Chain k runs through the top's segment k and then the 4
-chains of tile k. ``scan_en`` selects shift and also drives the test enable
-of every clock gate. It must be 0 in functional mode. Shift runs in mode
-``shift`` at 5 ns.
+The block is full scan with 8 chains. Chain k runs from ``scan_in[k]``
+through the first half of the top's segment k, the 4 chains of tile k and
+the second half of segment k to ``scan_out[k]``, so both ends of every chain
+are next to the west-edge pins. ``scan_en`` selects shift and also drives
+the test enable of every clock gate. It must be 0 in functional mode. Shift
+runs in mode ``shift`` at 5 ns.
 
 Software obligations
 --------------------
@@ -125,5 +154,5 @@ given in the Specification, section Configuration.
 Status
 ------
 
-The block is not yet signed off. The README holds the current state of the
-sign-off and of each level.
+The block is not yet signed off. The README holds the current sign-off
+state of each level.

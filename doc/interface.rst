@@ -253,8 +253,10 @@ Port                          Dir    Function
 ``scan_out[3:0]``             out    scan chain outputs
 ============================ ====== ===========================================================
 
-A context leaves ``ctx_out`` exactly five cycles after it enters
-``ctx_in``. Every input and output of the tile is registered inside it.
+A context that the tile's input register takes from ``ctx_in`` at one
+clock edge is launched on ``ctx_out`` at the fifth edge after it, so the
+top's hub register takes it at the sixth. Every input and output of the
+tile is registered inside it.
 
 A tile command is a header beat followed, for a node write, by four data
 beats in the next four cycles, with ``cfg_valid`` high in each. The top
@@ -327,7 +329,7 @@ Reset
 
 ``rst_n`` must be held low for at least 8 cycles. The frame counter,
 contexts, queues, pending configuration, table masks and ECC logs are
-reset, and so are the log holding registers. Bank contents, frame entries
-and the held low half of a node write keep their values. No result leaves
+reset, and so are the log holding registers and the held low half of a
+node write. Bank contents and frame entries keep their values. No result leaves
 in a cycle in which ``rst_n`` is low, and ``key_ready`` stays low until
 every stage of the cluster has left reset.

@@ -45,9 +45,9 @@ drive the tiles' inputs.
 
 The select is fixed by the frame table, not by arbitration. A free-running
 frame counter counts the cycle modulo 16, and each lane has 16 frame
-entries. The entry for the next cycle is read one cycle ahead and
-registered, so the select itself only has to pass one mux in its cycle. A
-compiled table routes each continuing context to one destination, so no two
+entries. The entry is read three cycles ahead of the select that uses it
+and decoded through registers, so the select in cycle 7 is a single AND-OR
+over the eight sources. A compiled table routes each continuing context to one destination, so no two
 contexts meet at a bank. The reference schedule is a ring that is the same
 in every entry: tile ``order[k]`` feeds ``order[k+1]``, and ``order[0]``
 takes new keys. Slot s of each lookup is then performed in tile
@@ -56,23 +56,33 @@ takes new keys. Slot s of each lookup is then performed in tile
 Intake and retire
 ~~~~~~~~~~~~~~~~~
 
-Key words pass two register stages from the west edge to the hub.
-``key_ready`` is a register, and it is asserted only when the hub has credit
-for all words that may still arrive, so the stream can run at two words a
-cycle without a bubble while the lanes have room.
+Key words are registered at the west edge and written into an intake
+buffer at the hub that the lanes share. ``key_ready`` is a register. It is
+set only when the buffer has room for every word that can still arrive
+after the count is seen (two in the edge registers and two in each of the
+next two cycles), so the stream runs at two words a cycle without a bubble
+while the lanes have room. From the buffer each word joins its lane's key
+queue by the rules of the Interface document, section Frame table and
+masks. Two words of one beat may join the same queue.
 
-Each lane has its own key queue at the hub, which is filled and emptied by
-the rules of the Interface document, section Frame table and masks. Two
-words of one beat may join the same queue. When more lanes could place than
-the two placements of a cycle allow, the lane offered the first placement
-rotates by one lane each cycle. The hub forms the placement decision in
-cycle 6 from its record of the contexts that it has sent, which it can
-do because the tile latency is fixed.
+Placement is decided in cycle 6 from the hub's record of the contexts that
+it has sent, which is possible because the tile latency is fixed. Lanes 0
+and 1 have the turn in one cycle and lanes 2 and 3 in the next, and the
+pattern flips every 64 cycles. Contexts return to their intake slot every
+64 cycles (8 tiles of 8 cycles each in a ring frame table), so a lane uses
+every second ring position in one pass and the others in the next. This
+spreads each lane's half a placement a clock evenly over the ring. With
+free choice a lane's share of one pass can drift far from half, and its
+queue then runs dry in one pass and overflows in the next. A lane out of
+turn may place only while no lane in turn holds a key, so a lane working
+alone still fills its ring at one key a clock. When a response takes one of
+the two slots of a cycle, a rotating order breaks the tie between the lanes
+in turn.
 
 A key whose table no lane admits is queued and placed as the Interface
 document describes. It travels the ring as a context that reads no bank and
-retires in its lane's order, so it costs one ring position for one lookup
-time and holds no response entry.
+retires in its lane's order. It costs one ring position for one lookup time
+and holds no response entry.
 
 A context that arrives at HI having performed slot 15 is retired there
 instead of being forwarded, and its result word goes to the west edge
@@ -86,11 +96,12 @@ Response queue
 
 Words that do not come from a retiring context (log reads, fences, and
 unadmitted keys while every table mask is 0) pass through a response queue
-of 4 entries. An entry takes one of the two placement slots of the cycle in
-which it is queued and leaves its result word when the lookups placed in
-that cycle retire. It can leave earlier, in a cycle with a free result slot,
-as long as the order of no lane changes. The key stream stalls only when
-this queue is full.
+with a staging register in front. A word spends one cycle in the staging
+register, and in that cycle it takes one of the two placement slots, which
+keeps a result slot free for it when the lookups placed in that cycle
+retire. It leaves in the first cycle with a free result slot, which is at
+the latest that one. Responses belong to no lane, so the order of a lane
+never changes. The key stream stalls only when the queue is full.
 
 Result order
 ~~~~~~~~~~~~
@@ -113,14 +124,16 @@ returned by a log read enters the response queue with the packet's tag. A
 fence completes when no lane has a queued key or a context in flight, and
 its word then enters the response queue.
 
-The cost of each operation, seen as a stall of the key stream, is:
+A node write is acknowledged later than a log command, and later still
+while the lane's bank is being read for lookups. The cost of each
+operation, seen as a stall of the key stream, is:
 
 ================ ===================================================================
 Operation         Stall of the key stream
 ================ ===================================================================
 node low          one beat
-node write        up to about one lookup latency under full traffic, a few
-                  cycles on an idle lane
+node write        a few cycles on an idle lane, and under full traffic up to the
+                  bound given in section Verification figures
 frame or mask     until the lane's queue has drained and its last context has
 write             retired, up to the queue drain plus one lookup latency
 log capture       a few cycles for the command and its acknowledgement
@@ -160,17 +173,17 @@ Cycle   Work                                                    Ends in    Owner
 ====== ======================================================= ========== ======
 1       misroute check, bank address and write mux to the        S1         tile
         macro pins, read enable registered as ``read_valid``
-2       bank read (218 ps on the typical-only view) and          R2         tile
-        syndrome
-3       correction, double-error detection, chunk select,        R3         tile
-        internal match, external bit, masks
+2       bank read (218 ps on the typical-only view), syndrome    R2         tile
+        and chunk select (five bits registered in R2)
+3       correction, double-error detection, internal match,      R3         tile
+        external bit and masks; status bits, child and result
+        bases and the slot-15 result value written into the
+        context
 4       masked popcounts                                         R4         tile
-5       base plus offset, next pointer, best match, result       TO         tile
-        value insert
-6       wire from ``ctx_out`` to the hub, frame entry read and   HI         top
-        placement decision for cycle 7
-7       crossbar select, retire detection, intake mux, slot      HO         top
-        advance
+5       the two popcounts added to the result and child bases    TO         tile
+6       wire from ``ctx_out`` to the hub, placement and          HI         top
+        retirement decisions for cycle 7
+7       crossbar select, slot advance, new keys, retiring word   HO         top
 8       wire from the hub to the next tile's ``ctx_in``          TI         top
 ====== ======================================================= ========== ======
 
@@ -178,7 +191,10 @@ TI and TO are the tile's port registers, and HI and HO are the hub's. The
 macro captures its address at the end of cycle 1, and ``read_valid`` in S1
 qualifies the read data, the syndrome, the status and the log update, so the
 undefined output of a macro after a cycle without a read is not used. The
-ECC log is updated from R3, with the misroute flag carried from cycle 1.
+masks of cycle 3 are cleared when the best match or the pointer is not
+updated, so the sum of cycle 5 leaves that field as it was. The ECC log is
+updated at the end of cycle 3 from the R2 information, with the misroute
+flag carried from cycle 1.
 
 A lane's ring has 64 positions (8 tiles times 8 cycles). A lookup holds one
 position for 16 hops, about 128 cycles from placement at HO to its return
@@ -203,6 +219,11 @@ each lane in the set. Two uses meet it:
 - every lane admits every table, and
 - the tables are split over the lanes and their traffic is balanced.
 
+With the tables split, the balance must hold over short windows of a few
+cycles, because a lane places half a key a clock and its queue absorbs only
+a short excess. The sustained workload is balanced this way. Random traffic
+over split tables reaches about 1,700 lookups per 1,000 clocks.
+
 A table admitted by one lane alone gets that lane's half a lookup a clock.
 A table that must carry line rate is therefore admitted by at least two
 lanes.
@@ -213,14 +234,18 @@ condition, and the cluster must not fall below it on such traffic.
 
 Throughput figures cover lookup traffic alone. Configuration operations
 stall the stream as listed in section Configuration. A lookup of a table
-that no lane admits costs one ring position like any lookup, so a share of
-such keys leaves the rate unchanged.
+that no lane admits is placed like a lookup and holds one ring position for
+one lookup time, so a share of such keys takes the same share of the
+lookup slots (review case C2).
 
-The testbench's sustained run keeps both key words valid with traffic
-balanced over the lanes and prints ``FIGURE lanes``, ``FIGURE
+The testbench's sustained run (``workload``) keeps both key words valid with
+traffic balanced over the lanes and prints ``FIGURE lanes``, ``FIGURE
 lookups_per_kclk`` (results per 1,000 clocks over whole 128-cycle frames in
-steady state), ``FIGURE lookup_latency_cycles`` (idle cluster, key taken to
-result leaving) and ``FIGURE level_cycles``. The sign-off goals are:
+steady state), ``FIGURE lookup_latency_cycles`` and ``FIGURE
+level_cycles``. Its latency probe is the first lookup after the setup. That
+key waits in the intake until the last node write of the setup is done, so
+the run prints 145 cycles, against the idle latency given in section
+Verification figures. The sign-off goals are:
 
 ================================================ ==========
 Figure                                            Goal
@@ -300,10 +325,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Each lane of a tile has one clock gate for S1, R2, R3, R4 and TO. Each lane
-of the hub has one gate for its HI registers and the other lane state,
-except the entry registers. The gate is the kit's integrated clock gate
-behind the wrapper ``lpm_clock_gate``, and ``scan_en`` drives its test
-enable.
+of the hub has one gate for its HI registers and its frame entries. The
+gate is the kit's integrated clock gate behind the wrapper
+``lpm_clock_gate``, and ``scan_en`` drives its test enable.
 
 An enable is formed only from registered state, so it meets the gate's
 setup and a lane wakes without losing its first context.
@@ -311,46 +335,50 @@ setup and a lane wakes without losing its first context.
 =========== ====================================================================
 Gate         Enable is the OR of
 =========== ====================================================================
-tile lane    registered valid bits of TI, S1, R2, R3, R4 and TO, a pending
-             configuration command of the lane, the tile's registered reset
-hub lane     the hub's record of the contexts in flight (which HI takes a
-             valid context next cycle), registered HI valid bits, pending
-             configuration of the lane, reset
+tile lane    registered valid bits of TI, S1, R2, R3, R4 and TO, and the tile's
+             registered reset
+hub lane     the hub's record of the contexts it has sent (HI takes a valid
+             context in the next cycle), registered HI valid bits, a frame write
+             to the lane, and reset
 =========== ====================================================================
 
-The entry registers (TI and HO), the configuration and log registers and the
-bank write path stay on the free-running clock. TO and HI are gated
-registers whose valid bits keep the gate open, so their valid bits
-clear before the gate closes. Reset is part of the enable because the
-reset is synchronous and must reach the gated registers.
+The tile's enable has no term for pending configuration. Every register
+that a tile command touches (the command registers, the node assembly and
+write, the ECC log) runs on the free-running clock, and a node write is
+applied in a cycle in which the lane's bank is not read, whatever the state
+of the gate. The entry registers (TI and HO), the hub's record of sent
+contexts, its select registers and the table masks are on the free-running
+clock too. TO and HI are gated registers whose valid bits keep the gate
+open, so their valid bits clear before the gate closes. Reset is part of
+the enable because the reset is synchronous and must reach the gated
+registers.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It is registered at the west edge
-and pipelined to the hub and to every tile, and each tile registers it once
-more at its port. The stages of this pipeline must see reset no more
-than 7 cycles apart, so that at the minimum assertion length given in the Interface document
-(section Reset) every stage is in reset together for at least one cycle.
+``rst_n`` is synchronous and active low. It passes a pipeline of four
+registers: the west-edge register, the hub register, one driver register
+for each tile at the hub, and the tile's own register. The hub takes its
+reset from the second stage and the tiles from the fourth.
 
 ================================================ ==============
 State                                             After reset
 ================================================ ==============
-frame counter                                     reset
+frame counter and placement turn                  reset
 contexts (TI to TO, HI, HO)                       reset
-key queues and intake credits                     reset
+intake buffer and key queues                      reset
 response queue                                    reset
 pending configuration                             reset
 table masks                                       0
-ECC logs                                          reset
+ECC logs and holding registers                    reset
 bank contents                                     kept
 frame entries                                     kept
 ================================================ ==============
 
 ``key_ready`` is the registered ready ANDed with ``rst_n``, and
 ``result_valid`` is the registered valid ANDed with ``rst_n``, so neither is
-high in a cycle in which ``rst_n`` is low. ``key_ready`` stays low after
-``rst_n`` rises until the last stage of the pipeline has left reset.
+high in a cycle in which ``rst_n`` is low. The registered ready stays low
+after ``rst_n`` rises until the last stage of the pipeline has left reset.
 
 The cluster has one clock and one reset, so there is no reset of a single
 domain.
@@ -359,11 +387,16 @@ Scan
 ----
 
 The design is full scan, built with the kit's scan flip-flops and without
-asynchronous resets. Each tile has 4 chains. Top chain k is the top's
-segment k followed by the 4 chains of tile k, in order, between
-``scan_in[k]`` and ``scan_out[k]``. ``scan_en`` selects shift and drives the
-test enable of each clock gate, so gated registers shift too. The chains
-are shifted in mode shift at 5 ns.
+asynchronous resets. Each tile has 4 chains, stitched in its layout. The
+top's scan cells are divided into eight segments, strips of the hub band
+from south to north, the southern ones for the bottom-row tiles. Top chain
+k runs from ``scan_in[k]`` through the first half of top segment k, the four
+chains of tile k and the second half of segment k to ``scan_out[k]``. The
+first half is walked from the west edge eastwards and the second half back
+westwards, so both ends of every chain are registers beside the west-edge
+pins. ``scan_en`` selects shift and drives the test enable of each clock
+gate, so gated registers shift too. The chains are shifted in mode shift at
+5 ns.
 
 Memories
 --------
@@ -389,10 +422,23 @@ hold at the inputs                50 ps
 ================================ =======================================
 
 To meet the macro's hold, the bank clocks are tapped ahead of the tile's
-register tree. The tap is sized at the fast corner, where it
-is worth about half its slow-corner value, and the read path gains the same
-amount at the slow corner. Hold buffers are allowed on bank inputs where
-the tap falls short.
+register tree. The tap has a root buffer at the clock pin, beside the
+register tree's root, and one buffer for each lane's pair of macros, beside
+the pair's pin edge and on an M5 supply strap. The wire from the clock pin
+to the macros has the same RC delay at both corners, so the tap shrinks at
+the fast corner. The routed tile (runs/tile_clock_tree.rst) has:
+
+================================ =============== ===============
+Figure                            SS              FF
+================================ =============== ===============
+bank clock tap                    44.6 ps         22.0 ps
+register insertion delay (mean)   162.6 ps        95.9 ps
+bank input hold slack             +111.6 ps       +20.7 ps
+================================ =============== ===============
+
+The tap at FF falls short of the 28 ps that the design review planned, and
+hold buffers in front of the bank inputs make up the rest, as this
+specification allows. The read path keeps the tap's gain at SS.
 
 The kit's simulation model of the macro ORs a write into the word. The
 testbench uses the project's own model with the kit's ports, which replaces
@@ -405,38 +451,42 @@ Tile
 ~~~~
 
 The tile is a rectangle 1.5 times as wide as it is tall, with all ports on
-the north edge on M5. It is made of four lane slices side by side. Each
-slice is an engine column beside the lane's two macros, which are stacked
-and turned so that their pin edges face the engine. The lane's ports sit
-above its slice. The macros block only M1 to M4, so port pins and wires pass
-over them on M5 and M6.
+the north edge. It is made of four lane slices side by side. The macro
+stacks of lanes 0 and 3 sit on the west and east edges, and those of lanes 1
+and 2 back to back in the middle, each pair turned so that its pin edge
+faces its own engine. Lanes 0 and 1 share one engine column and lanes 2 and
+3 the other, each about 32 um wide. The macros block only M1 to M4, so port
+pins and wires pass over them on M5 and M6.
 
-The tile height h is the larger of two bounds:
+The tile height is the larger of two bounds:
 
-- the 62% size, h = sqrt((A_macro + A_cell) / (0.62 x 1.5)), with
-  A_macro = 8 x 16.72 x 42 = 5,618 um2, and
-- the macro stack, 2 x 42 um plus 2 um halos above and below it (88 um),
-  or about 90 um with a halo kept between the two macros.
-
-The width is 1.5 h.
+- the 62% size, h = sqrt((A_macro + A_cell) / (0.62 x 1.5)), and
+- the macro stack, two macros of 42 um with 2 um halos above and below and
+  a gap of 2.16 um between them. The gap is the smallest whole number of
+  rows over the halo that keeps the upper macro's pins on the M4 tracks.
 
 ================================ ============================================
 Quantity                          Value
 ================================ ============================================
-macro area                        5,618 um2
-cell area of the plan             about 2,400 um2 (estimate)
-62% size                          about 93 x 139 um
-stack bound                       88 to 90 um
-margin of the 62% size            3 to 5 um over the stack
-port pins on the north edge       about 960, on about 2,900 M5 tracks
-slice width                       about 35 um, of which the macro column with
-                                  halos takes about 21 um
+macro area (8 macros, LEF)        5,617.9 um2
+standard cells after scan swap    2,367.6 um2
+62% height                        92.57 um
+stack bound                       90.16 um
+margin of the 62% height          2.4 um over the stack
+core (rounded to row pairs)       139.86 x 92.88 um
+die (0.54 um margin)              140.94 x 93.96 um
+lane slice                        34.97 um wide
+utilization                       61.5% at floorplan, 62.9% after placement
 ================================ ============================================
 
-The margin is small. If synthesis gives less cell area than planned, the
-stack bound sets the height (below about 1,900 um2 of cells it is 90 um),
-and the slice is rearranged rather than the outline grown. The kit's default
-macro halo of 10 um would need about 104 um of height and is not used.
+Utilization sets the height. The core margin keeps the M1 and M2 rails off
+the die edge. The kit's default macro halo of 10 um would need about 104 um
+of height and is not used.
+
+Every port is on M5 on every other track of the block's own grid. Each
+lane's 226 ports (its context bits in and out, interleaved, and its scan
+pair) sit above the middle of its slice, and the shared ports at the middle
+of the tile.
 
 Top
 ~~~
@@ -449,42 +499,53 @@ edge and the band carries all east-west routing.
 ====================================== =======================================================
 Region                                  Contents
 ====================================== =======================================================
-bottom row, from y = 0                  four tiles facing north, two west of the inner corner
-                                        and two east of it
-hub band, above the bottom row          crossbars, frame table, key queues and retire,
-                                        centred on the tile column west of the inner corner
-northwest quarter                       two columns of two tiles, mirrored to face south; the
-                                        upper tiles reach the band on M7 over the lower ones
-west edge                               key and result pins at the band's height, with the
+bottom row                              ``u_tile0`` to ``u_tile3`` (R0), ports facing north
+hub band, above the bottom row          crossbars, frame tables, key queues and retire, on
+                                        the column of ``u_tile1``, ``u_tile5`` and ``u_tile7``
+northwest quarter                       ``u_tile4`` and ``u_tile5`` (MX) on the band, and
+                                        ``u_tile6`` and ``u_tile7`` (MX) above them; the upper
+                                        tiles reach the band on M7 over the lower ones
+west edge                               key and result pins in the band's height, with the
                                         edge registers of both streams
 ====================================== =======================================================
 
 The band height is set by its busiest cut, on the west side of the
-crossbar. It carries the contexts of the three tiles west of it (3 x 4 x 224
-= 2,688 wires), the key and result streams (223 wires) and the
-configuration, reset and scan wires, about 3,080 in all. M4 (48 nm pitch)
-and M6 (64 nm pitch) give 36.5 horizontal tracks per um, and 27.3 after the
-kit's global-route derate of 25%. Holding the cut to 80% of these tracks
-needs 3,080 / (0.8 x 27.3) = about 140 um of band.
+crossbar. It carries every signal port of the three tiles west of the
+crossbar column (3 x 959) and the west-edge ports without the clock (241),
+3,118 wires in all. M4 (48 nm pitch) and M6 (64 nm pitch) give 36.46
+horizontal tracks per um. Global routing keeps 75% of them, and the cut is
+held to 80% of that, so 60% is usable. The band is 3,118 / (0.60 x 36.46) =
+142.5 um, rounded up to 142.56 um of whole rows.
 
-With a tile h tall, each quarter is h + 140 um tall, and the bounding box is
-about 4(h + 140) by 2(h + 140) um plus edge margins.
+The half height is the edge margin, one tile and the band: 2.70 + 93.96 +
+142.56 = 239.22 um.
 
 ================================ =============================================
-Quantity                          Value at h = 100 um
+Quantity                          Value
 ================================ =============================================
-quarter height                    240 um
-bounding box                      about 970 x 485 um
-channels between tiles            12 um at most
-spare height                      at the top of the northwest quarter
-bottom row of four tiles          4 x 150 + 3 x 12 = 636 um wide, within 960 um
-northwest quarter, four tiles     312 x 212 um, within 480 x 240 um
-farthest port from the crossbar   about 510 um (end tile of the east arm)
+bounding box                      956.88 x 478.44 um
+notch                             from x 478.656 um and y 239.220 um
+edge margin                       2.70 um (10 rows)
+band                              142.56 um, y 98.66 to 237.22 um
+tile x positions                  181.872, 332.640, 483.840 and 634.608 um in
+                                  the bottom row (y 2.70 um), 181.872 and
+                                  332.640 um in the northwest quarter (y
+                                  239.220 and 343.440 um)
+channels between tiles            9.828 and 10.260 um
+spare width                       about 182 um at each end of the band
 ================================ =============================================
 
-The farthest port is covered by one wire cycle each way (cycles 6 and 8),
-with repeaters on M4 and M6. About 240 ps of the top's share of those
-cycles is left as slack on that path.
+Tile origins sit on multiples of 0.432 um (the site width and the M5
+pitch), so the tiles' M5 ports stay on the top's tracks. The tile columns
+close up on the inner corner, and the spare width of the box goes to the two
+ends of the band.
+
+The longest wires from a tile pin to a hub register are those of
+``u_tile3``, measured at placement (runs/top_placement.rst): 345 um from the
+tile to HI, 352 um from HO to the tile and 373 um for configuration. They
+are shorter than the 510 um of the plan because the tiles close up on the
+corner. One wire cycle each way (cycles 6 and 8) covers them, with repeaters
+on M4 and M6.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -492,13 +553,22 @@ Layers and power
 ============ ================= ============================================
 Level         Signal routing    Power
 ============ ================= ============================================
-tile          M1 to M6          straps on M5 and M6, supply pins on M6
-top           M1 to M7          grid on M7, M8 and M9
+tile          M2 to M6          straps on M5 and M6 at 5.4 um, supply pins
+                                on M6
+top           M2 to M7          straps on M5 and M6 in the band, M7 over
+                                tiles and band, M8 and M9 over the L, supply
+                                pins on M9
 ============ ================= ============================================
+
+M1 is used inside cells at both levels. The top's M6 straps stay inside the
+band so that none crosses the channel where the upper northwest tiles'
+ports climb from M5 to M7. The top's M7 straps cross the tiles' M6 supply
+pins and connect to them through vias.
 
 Static IR drop is limited to 3% of each rail in all. The drops of the two
 levels add, so the budget is split: 1.0% within a tile and 2.0% at the top.
-IR analysis assumes 1.8 mW for each active macro, 14.4 mW for a tile.
+IR analysis takes each macro's power from its Liberty view (about 3.9 mW in
+the workload) and adds nothing on top of it.
 
 Budgets
 -------
@@ -506,48 +576,66 @@ Budgets
 SLVT cells are at most 25% of the cells of each level, to limit mask cost.
 LVT is not restricted.
 
-The planned cell counts are estimates. After trial synthesis the plan is
-corrected to the measured count, and the design is not padded to reach
-the plan. L stays 4 if the tile comes out smaller than planned. If a level
-comes out larger than sign-off can take in one run, L may go down to 2, and
-the node capacity scales with it.
+The cell counts of the plan were estimates and have been corrected after
+trial synthesis to the measured counts. The design is not padded to reach
+the plan. L stays 4.
 
 ================================ ================ ================
 Cells                             Tile             Top
 ================================ ================ ================
-planned (estimate)                29,000           38,000
+planned before synthesis          29,000           38,000
+corrected plan                    about 13,000     about 58,000
+synthesized cells                 12,928           57,503
+flip-flops                        4,275            14,538
 ceiling in the sign-off limits    58,000           76,000
-measured after synthesis          see runs         see runs
 ================================ ================ ================
 
-Figures set by the RTL
-~~~~~~~~~~~~~~~~~~~~~~
+The tile is less than half the first estimate. Its count is dominated by
+the six context registers of each lane, and the lane logic around them is
+small. The top is half as large again as the estimate because of the
+crossbar's 8-to-1 selects over 896 bits a lane (8 destinations of 112 bits)
+in four lanes, the key queues and the frame tables. Both are well under
+their ceilings.
 
-Some figures follow from the RTL rather than from the plan.
+Verification figures
+~~~~~~~~~~~~~~~~~~~~
+
+These figures follow from the RTL and are the values that verification
+checks.
 
 ================================ ============================================================
-Figure                            Rule
+Figure                            Value
 ================================ ============================================================
-lookup latency                    the key's intake stages, its time in the queue, about 128
-                                  cycles on the ring and the retire and result stages; the
-                                  idle figure is printed by the sustained run
-reset pipeline depth              four registers (west edge, hub, hub side of each tile port,
-                                  tile), so the stages see reset at most 3 cycles apart
-key queue depth                   enough entries for the credits to keep two words a cycle
-                                  flowing without a bubble; the depth is fixed when the top
-                                  is integrated
+intake buffer                     8 words, shared by the lanes; ``key_ready`` is registered
+                                  high when the buffer holds 2 words or fewer
+key queue                         8 keys a lane
+response queue                    4 entries and one staging register
+frame table read                  three cycles ahead of the select that uses the entry
+reset pipeline                    4 stages, so the stages see reset at most 3 cycles apart,
+                                  and a reset of 8 cycles holds them all in reset together
+                                  for 5 cycles
+``key_ready`` after reset         first high 5 cycles after ``rst_n`` is first high
+idle lookup latency               135 cycles from the cycle a key is taken to the cycle its
+                                  result is valid, 136 when the two keys of one beat go to
+                                  lanes of different pairs
+node-write stall                  at most 160 cycles under full traffic (155 measured by the
+                                  testbench run ``config``)
+tile acknowledgement              second cycle after the header of a log command, third cycle
+                                  after the last beat of a node write at the earliest
 ================================ ============================================================
 
 Known risks
 -----------
 
-- About 900 context bits of each tile meet at the crossbar in the inner
-  corner of the L, and the tiles at the arm ends are farthest from it.
 - The level loop (macro read, ECC, decode and the crossbar hop) cannot take
   another stage.
-- The tile holds twice the macros of the original architecture in an
-  outline fixed at RTL freeze. Their pin edges compete with the lane ports,
-  under the SLVT cap, and the height margin over the macro stack is a few
-  um.
+- The tile's ``ctx_in`` paths must fit the tile's 177 ps share at SS and the
+  hold at FF at once, and they set the tile's worst slack after routing
+  (runs/tile_route.rst).
+- The feed-through from ``rst_n`` to ``key_ready`` and ``result_valid``
+  carries both port budgets in one cycle and has a few ps of slack at
+  placement (runs/top_placement.rst).
+- The top is placed but not yet routed. Its busiest band cut is at about
+  92% of the adjusted M4 and M6 tracks.
 - The macro timing rests on a typical-only view, so slack through the
   macros is an estimate.
