@@ -222,7 +222,8 @@ each lane in the set. Two uses meet it:
 With the tables split, the balance must hold over short windows of a few
 cycles, because a lane places half a key a clock and its queue absorbs only
 a short excess. The sustained workload is balanced this way. Random traffic
-over split tables reaches about 1,700 lookups per 1,000 clocks.
+over split tables falls below L/2 when one lane's share runs ahead; the
+testbench does not measure that case, so no figure is given for it.
 
 A table admitted by one lane alone gets that lane's half a lookup a clock.
 A table that must carry line rate is therefore admitted by at least two
