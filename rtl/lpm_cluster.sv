@@ -16,13 +16,18 @@ module lpm_cluster
 );
 
   localparam int TILES = 8;
+  localparam int HUB_RESETS = LANES + 3;
 
-  logic                                      hub_reset;
+  logic [HUB_RESETS-1:0]                     hub_reset;
   logic [TILES-1:0]                          tile_rst_n;
   logic                                      cluster_ready;
   logic                                      ready_next;
   logic [1:0]                                word_valid;
+  logic [1:0]                                word_write;
+  logic                                      word_shift;
   logic [159:0]                              word_data;
+  logic [14:0]                               first_table;
+  logic [14:0]                               second_table;
   logic                                      packet;
   logic [TILES-1:0][LANES*CONTEXT_WIDTH-1:0] tile_ctx_out;
   logic [TILES-1:0][LANES*CONTEXT_WIDTH-1:0] tile_ctx_in;
@@ -37,7 +42,8 @@ module lpm_cluster
   /* verilator lint_on UNUSEDSIGNAL */
 
   lpm_reset_pipe #(
-    .TILES (TILES)
+    .TILES      (TILES),
+    .HUB_RESETS (HUB_RESETS)
   ) u_reset (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -55,7 +61,11 @@ module lpm_cluster
     .key_ready  (key_ready),
     .ready_next (ready_next),
     .word_valid (word_valid),
+    .word_write (word_write),
+    .word_shift (word_shift),
     .word_data  (word_data),
+    .first_table  (first_table),
+    .second_table (second_table),
     .packet     (packet)
   );
 
@@ -76,7 +86,11 @@ module lpm_cluster
     .scan_en       (scan_en),
     .cluster_ready (cluster_ready),
     .word_valid    (word_valid),
+    .word_write    (word_write),
+    .word_shift    (word_shift),
     .word_data     (word_data),
+    .first_table   (first_table),
+    .second_table  (second_table),
     .packet        (packet),
     .ready_next    (ready_next),
     .tile_ctx_out  (tile_ctx_out),

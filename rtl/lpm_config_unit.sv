@@ -6,12 +6,14 @@ module lpm_config_unit
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   accept,
+  input  logic                   packet_waiting,
   input  logic [75:43]           header_word,
   input  logic [63:0]            payload_word,
   output logic                   idle,
   input  logic [LANES-1:0]       lane_idle,
   output logic [LANES-1:0]       frame_write,
   output logic [LANES-1:0]       mask_write,
+  output logic [LANES-1:0]       mask_load,
   output logic [3:0]             write_entry,
   output logic [31:0]            write_data,
   output logic [TILES-1:0]       cfg_valid,
@@ -44,6 +46,7 @@ module lpm_config_unit
   } state_t;
 
   state_t                   state;
+  state_t                   state_next;
   logic [3:0]               opcode;
   logic [2:0]               tile;
   logic [1:0]               lane;
@@ -60,10 +63,15 @@ module lpm_config_unit
   logic [TILES-1:0][14:0]   read_data;
   logic [14:0]              response_value;
   logic                     drained;
+  logic                     responding;
+  logic                     capturing;
+  logic [LANES-1:0]         frame_load;
 
-  // packet fields
+  // Packet fields are loaded in every idle cycle with a packet at the head, the
+  // last time in the cycle that accepts it. This keeps the late accept off the
+  // enables of these registers, which have their own copy of idle.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (capturing && packet_waiting) begin
       opcode <= header_word[63:60];
       tile <= header_word[59:57];
       lane <= header_word[56:55];
@@ -71,6 +79,7 @@ module lpm_config_unit
       field <= header_word[46:43];
       tag <= header_word[75:64];
       payload <= payload_word;
+      write_data <= payload_word[31:0];
     end
   end
 
@@ -98,71 +107,104 @@ module lpm_config_unit
 
   assign drained = (opcode == OPCODE_FENCE) ? &lane_idle : lane_idle[lane];
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_IDLE: begin
+        if (accept) begin
+          state_next = STATE_DECODE;
+        end
+      end
+      STATE_DECODE: begin
+        case (opcode)
+          OPCODE_NODE_WRITE, OPCODE_LOG_CAPTURE, OPCODE_LOG_READ, OPCODE_LOG_CLEAR: begin
+            state_next = STATE_SEND;
+          end
+          OPCODE_FRAME_WRITE, OPCODE_MASK_WRITE, OPCODE_FENCE: begin
+            state_next = STATE_DRAIN;
+          end
+          default: begin
+            state_next = STATE_IDLE;
+          end
+        endcase
+      end
+      STATE_SEND: begin
+        if (beat == last_beat) begin
+          state_next = STATE_WAIT;
+        end
+      end
+      STATE_WAIT: begin
+        if (ack[tile]) begin
+          state_next = (opcode == OPCODE_LOG_READ) ? STATE_RESPOND : STATE_IDLE;
+        end
+      end
+      STATE_DRAIN: begin
+        if (drained) begin
+          state_next = (opcode == OPCODE_FENCE) ? STATE_RESPOND : STATE_WRITE;
+        end
+      end
+      // the intake forms its head controls from the masks a cycle ahead
+      STATE_WRITE: begin
+        state_next = (opcode == OPCODE_MASK_WRITE) ? STATE_SETTLE : STATE_IDLE;
+      end
+      STATE_SETTLE: begin
+        state_next = STATE_IDLE;
+      end
+      STATE_RESPOND: begin
+        if (response_room) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
+  // frame and mask writes take one cycle once the lane has drained
+  for (genvar l = 0; l < LANES; l++) begin : g_write
+    assign frame_load[l] = (state == STATE_DRAIN) & drained & (opcode == OPCODE_FRAME_WRITE) & (lane == 2'(l));
+    assign mask_load[l] = (state == STATE_DRAIN) & drained & (opcode == OPCODE_MASK_WRITE) & (lane == 2'(l));
+  end
+
+  // Idle, responding and the writes are registered decodes of the next state,
+  // because they drive wide enables.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
+      idle <= 1'b1;
+      capturing <= 1'b1;
+      responding <= 1'b0;
+      frame_write <= '0;
+      mask_write <= '0;
+    end
+    else begin
+      state <= state_next;
+      idle <= state_next == STATE_IDLE;
+      capturing <= state_next == STATE_IDLE;
+      responding <= state_next == STATE_RESPOND;
+      frame_write <= frame_load;
+      mask_write <= mask_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       node_low <= '0;
       cfg_valid <= '0;
     end
     else begin
       cfg_valid <= '0;
-      case (state)
-        STATE_IDLE: begin
-          if (accept) begin
-            state <= STATE_DECODE;
-          end
+      if (state == STATE_DECODE) begin
+        beat <= '0;
+        if (opcode == OPCODE_NODE_LOW) begin
+          node_low <= payload;
         end
-        STATE_DECODE: begin
-          beat <= '0;
-          case (opcode)
-            OPCODE_NODE_LOW: begin
-              node_low <= payload;
-              state <= STATE_IDLE;
-            end
-            OPCODE_NODE_WRITE, OPCODE_LOG_CAPTURE, OPCODE_LOG_READ, OPCODE_LOG_CLEAR: begin
-              state <= STATE_SEND;
-            end
-            OPCODE_FRAME_WRITE, OPCODE_MASK_WRITE, OPCODE_FENCE: begin
-              state <= STATE_DRAIN;
-            end
-            default: begin
-              state <= STATE_IDLE;
-            end
-          endcase
-        end
-        STATE_SEND: begin
-          cfg_valid[tile] <= 1'b1;
-          beat <= beat + 1'b1;
-          if (beat == last_beat) begin
-            state <= STATE_WAIT;
-          end
-        end
-        STATE_WAIT: begin
-          if (ack[tile]) begin
-            state <= (opcode == OPCODE_LOG_READ) ? STATE_RESPOND : STATE_IDLE;
-          end
-        end
-        STATE_DRAIN: begin
-          if (drained) begin
-            state <= (opcode == OPCODE_FENCE) ? STATE_RESPOND : STATE_WRITE;
-          end
-        end
-        // the intake forms its head controls from the masks a cycle ahead
-        STATE_WRITE: begin
-          state <= (opcode == OPCODE_MASK_WRITE) ? STATE_SETTLE : STATE_IDLE;
-        end
-        STATE_SETTLE: begin
-          state <= STATE_IDLE;
-        end
-        STATE_RESPOND: begin
-          if (response_room) begin
-            state <= STATE_IDLE;
-          end
-        end
-        default: begin
-          state <= STATE_IDLE;
-        end
-      endcase
+      end
+      if (state == STATE_SEND) begin
+        cfg_valid[tile] <= 1'b1;
+        beat <= beat + 1'b1;
+      end
     end
   end
 
@@ -178,28 +220,18 @@ module lpm_config_unit
     end
   end
 
-  // a fence answers 0
+  // A fence answers 0, a log read the field read in the cycle of its
+  // acknowledge, the last before the response.
   always_ff @(posedge clk) begin
-    if (state == STATE_DECODE) begin
-      response_value <= '0;
-    end
-    else if (state == STATE_WAIT) begin
-      response_value <= read_data[tile];
+    if (!responding) begin
+      response_value <= (opcode == OPCODE_FENCE) ? '0 : read_data[tile];
     end
   end
 
   // configuration data, code 3
-  assign idle = state == STATE_IDLE;
-  assign response_push = (state == STATE_RESPOND) & response_room;
+  assign response_push = responding & response_room;
   assign response_word = {1'b1, tag, response_value};
 
-  // frame and mask writes take one cycle once the lane has drained
-  for (genvar l = 0; l < LANES; l++) begin : g_write
-    assign frame_write[l] = (state == STATE_WRITE) & (opcode == OPCODE_FRAME_WRITE) & (lane == 2'(l));
-    assign mask_write[l] = (state == STATE_WRITE) & (opcode == OPCODE_MASK_WRITE) & (lane == 2'(l));
-  end
-
   assign write_entry = field;
-  assign write_data = payload[31:0];
 
 endmodule

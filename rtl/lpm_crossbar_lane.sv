@@ -14,7 +14,6 @@ module lpm_crossbar_lane
   output logic [TILES-1:0][CONTEXT_WIDTH-1:0]  tile_in,
   output logic                                 can_place,
   input  logic                                 grant,
-  output logic                                 placing,
   input  logic [80:0]                          head,
   output logic                                 retire_next,
   output logic [28:0]                          retire_word,
@@ -23,6 +22,8 @@ module lpm_crossbar_lane
 
   localparam int SOURCE_WIDTH = $clog2(TILES);
   localparam int AGES = 6;
+  localparam int PLACE_GROUPS = 4;
+  localparam int PLACE_WIDTH = CONTEXT_WIDTH / PLACE_GROUPS;
 
   context_t                hub_in [TILES];
   context_t                hub_out [TILES];
@@ -36,8 +37,8 @@ module lpm_crossbar_lane
   logic [SLOT_WIDTH-1:0]   next_slot [TILES];
   logic [TILES-1:0]        intake_early;
   logic [TILES-1:0]        open_next;
-  logic [TILES-1:0]        open;
-  logic [TILES-1:0]        place_to;
+  logic [TILES-1:0]        first_open;
+  logic [PLACE_GROUPS-1:0] place_to [TILES];
   logic [TILES-1:0]        forward;
   logic [TILES-1:0]        retire_select;
   logic                    gate_enable;
@@ -102,24 +103,29 @@ module lpm_crossbar_lane
     assign open_next[tile] = intake_early[tile] & ~sent_continuing[AGES - 1][source_early[tile]] & mask_nonzero;
   end
 
+  // the lowest open destination is the one that may take a key
   always_ff @(posedge clk) begin
-    open <= open_next;
+    can_place <= |open_next;
+    first_open <= open_next & ~(open_next - 1'b1);
   end
 
   // placement, forwarding and retirement decisions in cycle 6
-  assign can_place = |open;
   assign retire_next = |sent_last[AGES];
 
+  // Each destination holds a copy of its placement select for every
+  // PLACE_WIDTH bits of the context, to keep the fanout of each copy small.
   always_ff @(posedge clk) begin
     if (reset) begin
-      place_to <= '0;
-      placing <= 1'b0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        place_to[tile] <= '0;
+      end
       forward <= '0;
       retire_select <= '0;
     end
     else begin
-      place_to <= grant ? open & ~(open - 1'b1) : '0;
-      placing <= grant;
+      for (int tile = 0; tile < TILES; tile++) begin
+        place_to[tile] <= {PLACE_GROUPS{grant & first_open[tile]}};
+      end
       for (int tile = 0; tile < TILES; tile++) begin
         forward[tile] <= sent_continuing[AGES][source_mid[tile]] & mask_nonzero;
       end
@@ -165,8 +171,10 @@ module lpm_crossbar_lane
       placed.status = head[80] ? 4'b1101 : 4'b0000;
     end
 
-    always_ff @(posedge clk) begin
-      hub_out[tile] <= place_to[tile] ? placed : advanced;
+    for (genvar group = 0; group < PLACE_GROUPS; group++) begin : g_group
+      always_ff @(posedge clk) begin
+        hub_out[tile][PLACE_WIDTH * group +: PLACE_WIDTH] <= place_to[tile][group] ? placed[PLACE_WIDTH * group +: PLACE_WIDTH] : advanced[PLACE_WIDTH * group +: PLACE_WIDTH];
+      end
     end
   end
 

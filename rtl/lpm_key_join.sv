@@ -21,6 +21,7 @@ module lpm_key_join
   logic [LANES-1:0] first_fit;
   logic [LANES-1:0] second_fit;
   logic [LANES-1:0] second_room;
+  logic [LANES-1:0] second_after;
   logic             take_first;
   logic             take_second;
 
@@ -29,10 +30,16 @@ module lpm_key_join
   assign take_first = config_idle & head_valid[0] & ~head_header[0] & |first_fit;
   assign join_first = take_first ? first_fit & ~(first_fit - 1'b1) : '0;
 
-  // second word sees the room left by the first
+  // Second word sees the room left by the first. Whether it fits is formed
+  // for each lane the first may take, beside the first word's choice.
   assign second_room = (join_first & room_two) | (~join_first & room_one);
   assign second_fit = head_target[1] & second_room;
-  assign take_second = take_first & head_valid[1] & ~head_header[1] & |second_fit;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_after
+    assign second_after[lane] = |(head_target[1] & room_one & ~(LANES'(1) << lane)) | (head_target[1][lane] & room_two[lane]);
+  end
+
+  assign take_second = take_first & head_valid[1] & ~head_header[1] & |(join_first & second_after);
   assign join_second = take_second ? second_fit & ~(second_fit - 1'b1) : '0;
 
   // packets go whole to the configuration unit
@@ -43,16 +50,8 @@ module lpm_key_join
   assign response_push = config_idle & head_valid[0] & ~head_header[0] & ~any_lane & response_room;
   assign response_word = {1'b0, first_tag, 15'd3};
 
-  always_comb begin
-    if (packet_accept) begin
-      pop_count = 2'd2;
-    end
-    else if (response_push) begin
-      pop_count = 2'd1;
-    end
-    else begin
-      pop_count = {1'b0, take_first} + {1'b0, take_second};
-    end
-  end
+  // a packet, a response and lookups never go in one cycle, and the second
+  // word is taken only with the first
+  assign pop_count = {packet_accept | take_second, response_push | (take_first & ~take_second)};
 
 endmodule

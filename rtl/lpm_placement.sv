@@ -12,22 +12,28 @@ module lpm_placement
   localparam int ROTATION_WIDTH = $clog2(LANES);
 
   logic [6:0]                lookup_time;
+  logic [6:0]                time_next;
   logic [ROTATION_WIDTH-1:0] rotation;
+  logic [ROTATION_WIDTH-1:0] rotation_next;
   logic [ROTATION_WIDTH-1:0] position [LANES];
   logic [LANES-1:0]          turn;
+  logic [LANES-1:0]          turn_next;
+  logic [LANES-1:0]          order [LANES];
+  logic [LANES-1:0]          order_next [LANES];
   logic [LANES-1:0]          eligible;
   logic [LANES-1:0]          ahead [LANES];
   logic [1:0]                limit;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      lookup_time <= '0;
-      rotation <= '0;
+      time_next = '0;
+      rotation_next = '0;
     end
     else begin
-      lookup_time <= lookup_time + 1'b1;
+      time_next = lookup_time + 1'b1;
+      rotation_next = rotation;
       if (lookup_time[0]) begin
-        rotation <= (rotation == ROTATION_WIDTH'(LANES - 1)) ? '0 : rotation + 1'b1;
+        rotation_next = (rotation == ROTATION_WIDTH'(LANES - 1)) ? '0 : rotation + 1'b1;
       end
     end
   end
@@ -42,26 +48,38 @@ module lpm_placement
   // only while no lane in turn holds a key, so a lone lane still fills its
   // ring at one key a clock.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_turn
-    assign turn[lane] = ((lane / 2) % 2 == 1) == (lookup_time[0] ^ lookup_time[6]);
+    assign turn_next[lane] = ((lane / 2) % 2 == 1) == (time_next[0] ^ time_next[6]);
   end
-
-  assign eligible = candidate & (turn | {LANES{~|(turn & holding)}});
 
   // among lanes alike in turn, the lane offered the first placement moves on
   // every second cycle, so that it also moves within each pair
   for (genvar lane = 0; lane < LANES; lane++) begin : g_order
-    assign position[lane] = ROTATION_WIDTH'((lane + LANES - int'(rotation)) % LANES);
+    assign position[lane] = ROTATION_WIDTH'((lane + LANES - int'(rotation_next)) % LANES);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rank
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other == lane) begin : g_self
-        assign ahead[lane][other] = 1'b0;
+        assign order_next[lane][other] = 1'b0;
       end
       else begin : g_pair
-        assign ahead[lane][other] = eligible[other] & ((turn[other] & ~turn[lane]) | ((turn[other] == turn[lane]) & (position[other] < position[lane])));
+        assign order_next[lane][other] = (turn_next[other] & ~turn_next[lane]) | ((turn_next[other] == turn_next[lane]) & (position[other] < position[lane]));
       end
     end
+  end
+
+  // the turn and the order of the lanes are registered a cycle ahead
+  always_ff @(posedge clk) begin
+    lookup_time <= time_next;
+    rotation <= rotation_next;
+    turn <= turn_next;
+    order <= order_next;
+  end
+
+  assign eligible = candidate & (turn | {LANES{~|(turn & holding)}});
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ahead
+    assign ahead[lane] = eligible & order[lane];
   end
 
   // a response queued this cycle takes one of the two slots

@@ -8,16 +8,15 @@ module lpm_response_queue #(
   output logic        staged,
   output logic        room,
   input  logic        depart,
+  input  logic        shift,
   output logic [28:0] head,
   output logic        available
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-
-  logic [27:0]            staged_word;
-  logic [27:0]            entries [DEPTH];
-  logic [COUNT_WIDTH-1:0] count;
-  logic [COUNT_WIDTH-1:0] remaining;
+  logic [27:0]      staged_word;
+  logic [27:0]      entries [DEPTH];
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] remaining;
 
   // a word is staged for one cycle, the cycle whose placement slot it takes
   always_ff @(posedge clk) begin
@@ -33,41 +32,53 @@ module lpm_response_queue #(
     staged_word <= push_word;
   end
 
-  assign remaining = count - COUNT_WIDTH'(depart);
+  // occupancy as a thermometer, bit i set while the queue holds more than i words
+  assign remaining = depart ? {1'b0, occupied[DEPTH-1:1]} : occupied;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= '0;
+      occupied <= '0;
+    end
+    else if (staged) begin
+      occupied <= {remaining[DEPTH-2:0], 1'b1};
     end
     else begin
-      count <= remaining + COUNT_WIDTH'(staged);
+      occupied <= remaining;
     end
   end
 
+  // shift is a copy of depart that drives only the data
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [27:0] shifted;
 
     if (i + 1 < DEPTH) begin : g_next
-      assign shifted = depart ? entries[i + 1] : entries[i];
+      assign shifted = shift ? entries[i + 1] : entries[i];
     end
     else begin : g_last
       assign shifted = entries[i];
     end
 
-    always_ff @(posedge clk) begin
-      if (COUNT_WIDTH'(i) < remaining) begin
-        entries[i] <= shifted;
+    if (i == 0) begin : g_head
+      always_ff @(posedge clk) begin
+        entries[i] <= remaining[i] ? shifted : staged_word;
       end
-      else if (COUNT_WIDTH'(i) == remaining) begin
-        entries[i] <= staged_word;
+    end
+    else begin : g_tail
+      always_ff @(posedge clk) begin
+        if (remaining[i]) begin
+          entries[i] <= shifted;
+        end
+        else if (remaining[i - 1]) begin
+          entries[i] <= staged_word;
+        end
       end
     end
   end
 
   // room counts the staged word and ignores a departure in this cycle
-  assign room = (count + COUNT_WIDTH'(staged)) < COUNT_WIDTH'(DEPTH);
+  assign room = ~(staged ? occupied[DEPTH-2] : occupied[DEPTH-1]);
   // every response has code 2 or 3, so the upper code bit is not stored
   assign head = {1'b1, entries[0]};
-  assign available = remaining != '0;
+  assign available = remaining[0];
 
 endmodule

@@ -8,6 +8,7 @@ module lpm_result_merge
   input  logic                   response_available,
   input  logic [28:0]            response_head,
   output logic                   response_depart,
+  output logic                   response_shift,
   output logic [1:0]             result_valid,
   output logic [57:0]            result_data
 );
@@ -37,10 +38,12 @@ module lpm_result_merge
     if (reset) begin
       plan_valid <= '0;
       response_depart <= 1'b0;
+      response_shift <= 1'b0;
     end
     else begin
       plan_valid <= {two_retire | (response_go & one_retires), one_retires | response_go};
       response_depart <= response_go;
+      response_shift <= response_go;
     end
   end
 
