@@ -60,13 +60,15 @@
       "+test=stalls +seed=3",
       "+test=schedule",
       "+test=stalls +seed=7 +case=config",
-      "+test=stalls +seed=11 +case=ecc"
+      "+test=stalls +seed=11 +case=ecc",
+      "+test=banks"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lpm_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "lpm_tile"
   ],
   "platform": "asap7",
   "flow": {

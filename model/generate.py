@@ -950,6 +950,205 @@ def case_config():
     return case
 
 
+def comb_table(rng, full_levels=8, deep=(42, 48, 55, 61, 64)):
+    """A table whose path node at each of the first levels has all 32 children.
+
+    The path node's internal bitmap is full at even levels and sparse at odd
+    ones. Every other child is a leaf with one prefix four bits below it.
+    """
+    path = rng.getrandbits(64)
+    chosen = set()
+    for level in range(full_levels):
+        stem = path >> (64 - 5 * level)
+        full = level % 2 == 0
+        for n in range(5):
+            for bits in range(1 << n):
+                if full or rng.random() < 0.4:
+                    chosen.add((stem << n | bits, 5 * level + n))
+        own = path >> (59 - 5 * level) & 0x1F
+        for chunk in range(32):
+            if chunk != own:
+                chosen.add(((stem << 5 | chunk) << 4 | rng.getrandbits(4), 5 * level + 9))
+    for length in deep:
+        chosen.add((path >> (64 - length), length))
+    values = rng.sample(range(1, 0x8000), len(chosen))
+    return path, [Prefix(bits, length, value) for (bits, length), value in zip(sorted(chosen), values)]
+
+
+def comb_keys(rng, path, prefixes, full_levels=8, leaves=True):
+    """Keys that leave the path at every chunk of every full level."""
+    leaf_bits = {p.bits >> 4: p.bits & 0xF for p in prefixes if p.length % 5 == 4 and p.length > 5}
+    keys = []
+    for level in range(full_levels):
+        stem = path >> (64 - 5 * level)
+        shift = 59 - 5 * level
+        for chunk in range(32):
+            head = stem << 5 | chunk
+            keys.append(head << shift | rng.getrandbits(shift))
+            if leaves and head in leaf_bits:
+                keys.append((head << 4 | leaf_bits[head]) << (shift - 4) | rng.getrandbits(shift - 4))
+    for prefix in prefixes:
+        if prefix.length > 5 * full_levels:
+            keys.append(extend(rng, prefix))
+    rng.shuffle(keys)
+    return keys
+
+
+def case_banks():
+    case = Case("banks", 19, "Tries with full nodes in every bank, node writes under traffic, single errors "
+                "in every bank, a log sweep of every lane of every tile, log read bursts under traffic, "
+                "a misroute caught by every bank, and a frame rewrite under a live mask.")
+    rng = case.rng
+    orders = [[0, 7, 1, 3, 2, 4, 6, 5],
+              [2, 0, 4, 6, 1, 7, 3, 5],
+              [1, 6, 4, 0, 3, 7, 5, 2],
+              [5, 3, 7, 4, 6, 1, 0, 2]]
+    admitted = {lane: [lane] for lane in range(LANES)}
+    paths = {}
+    tables = {}
+    for lane in range(LANES):
+        paths[lane], tables[lane] = comb_table(rng)
+    case.configure(orders, admitted, tables)
+
+    def traffic(leaves=True, share=1.0, between=None):
+        keys = {}
+        for lane in range(LANES):
+            lane_keys = comb_keys(rng, paths[lane], case.tables[(lane, lane)], leaves=leaves)
+            keys[lane] = lane_keys[:int(len(lane_keys) * share)]
+        groups = max(len(k) for k in keys.values())
+        for group in range(groups):
+            requests = [(lane, keys[lane][group]) for lane in range(LANES) if group < len(keys[lane])]
+            rng.shuffle(requests)
+            case.lookups(requests)
+            if between is not None:
+                between(group)
+
+    # node writes of unchanged contents while every lane is busy, one in each bank
+    # and more in the result bank of lane 0
+    refresh = [(tile, lane, index) for tile, lane, index in sorted(case.image.nodes)
+               if index >= TABLES]
+    rng.shuffle(refresh)
+    chosen = []
+    for tile in range(8):
+        for lane in range(LANES):
+            chosen.extend([a for a in refresh if a[:2] == (tile, lane)][:1])
+    chosen.extend([a for a in refresh if a[:2] == (orders[0][7], 0)][1:13])
+    rng.shuffle(chosen)
+
+    def rewrite(group):
+        if group % 4 == 0 and chosen:
+            tile, lane, index = chosen.pop()
+            case.node(tile, lane, index, case.image.read(tile, lane, index))
+
+    traffic(leaves=False, between=rewrite)
+
+    # one corrected error in every bank, in a pointer or base bit of the path node of
+    # a trie bank and in the top bit of value k of a result node of a result bank
+    case.fence()
+    clean = {}
+    targeted = []
+    for lane in range(LANES):
+        order = orders[lane]
+        path = paths[lane]
+        for level, tile in enumerate(order[:7]):
+            node_tile, index, _ = case.trie_node(lane, lane, path >> (64 - 5 * level), 5 * level)
+            bit = 63 + (5 * tile + 3 * lane) % 22
+            clean[(node_tile, lane, index)] = case.plant(node_tile, lane, index, [bit])
+        layout = case.layouts[lane]
+        result_tile = layout.result_tile
+        first = layout.result_trie_nodes
+        by_value = {p.value: p for p in case.tables[(lane, lane)]}
+        used = set()
+        for k in range(8):
+            for index in range(first, layout.result_next >> 3):
+                if index in used:
+                    continue
+                value = case.result_value(lane, index << 3 | k)
+                prefix = by_value.get(value)
+                if prefix is None:
+                    continue
+                keys = [extend(rng, prefix) for _ in range(24)]
+                keys = [key for key in keys
+                        if reference_lookup(case.tables[(lane, lane)], key) == (1, value)]
+                if not keys:
+                    continue
+                used.add(index)
+                clean[(result_tile, lane, index)] = case.plant(result_tile, lane, index, [15 * k + 14])
+                targeted.extend((lane, key) for key in keys[:2])
+                break
+    rng.shuffle(targeted)
+    case.lookups(targeted)
+    traffic()
+
+    # every log, then each clear seen from the other lanes of its tile
+    case.fence()
+    for tile in range(8):
+        for lane in range(LANES):
+            case.read_all(tile, lane, list(range(5)) + [rng.randrange(5, 16)])
+        for lane in range(LANES):
+            case.clear(tile, lane)
+            for other in range(LANES):
+                case.capture(tile, other)
+                case.read(tile, other, 0)
+            case.read(tile, lane, 3)
+
+    # clean nodes, then bursts of log reads that fill the response queue
+    case.fence()
+    for (tile, lane, index), node in clean.items():
+        case.node(tile, lane, index, node)
+
+    def burst(group):
+        if group % 24 == 12:
+            tile = rng.randrange(8)
+            for _ in range(6):
+                case.read(tile, rng.randrange(LANES), rng.randrange(5))
+
+    traffic(leaves=False, share=0.6, between=burst)
+
+    # a misroute caught by each tile in each lane, one tile a round. The holding
+    # register is read twice before the next capture, since the live log has moved
+    for tile in range(8):
+        case.fence()
+        planted = []
+        for lane in range(LANES):
+            case.capture(tile, lane)
+        for lane in range(LANES):
+            level = (orders[lane].index(tile) - 1) % 8
+            stem = paths[lane] >> (64 - 5 * level)
+            node_tile, index, node = case.trie_node(lane, lane, stem, 5 * level)
+            planted.append((node_tile, lane, index, case.image.read(node_tile, lane, index)))
+            wrong = (node.child_tile + 1 + rng.randrange(7)) % 8
+            moved = TrieNode(node.internal, node.external, wrong, node.child_index, node.result_base)
+            case.node(node_tile, lane, index, moved.encode())
+        requests = []
+        for lane in range(LANES):
+            level = (orders[lane].index(tile) - 1) % 8
+            stem = paths[lane] >> (64 - 5 * level)
+            shift = 59 - 5 * level
+            for chunk in rng.sample(range(32), 3):
+                requests.append((lane, (stem << 5 | chunk) << shift | rng.getrandbits(shift)))
+        rng.shuffle(requests)
+        case.lookups(requests)
+        case.fence()
+        for lane in range(LANES):
+            case.read(tile, lane, 2)
+            case.read(tile, lane, 3)
+        for lane in range(LANES):
+            case.read_all(tile, lane, [2, 3, 4])
+        for node_tile, lane, index, node in planted:
+            case.node(node_tile, lane, index, node)
+
+    # a new ring for lane 0 under its live mask, with no mask write after it
+    order = [6, 2, 5, 0, 3, 1, 4, 7]
+    case.frame(0, order)
+    scratch = Image()
+    case.layouts[0] = compile_lane(scratch, 0, order, {0: case.tables[(0, 0)]})
+    case.write_nodes(scratch)
+    traffic(leaves=False, share=0.5)
+    case.fence()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "all_tables": case_all_tables,
@@ -959,6 +1158,7 @@ CASES = {
     "config": case_config,
     "reset": case_reset,
     "wake": case_wake,
+    "banks": case_banks,
 }
 
 
