@@ -508,6 +508,9 @@ module lpm_cluster_tb;
       fail("latency probe: no lookup word at the start of the traffic");
       return;
     end
+    // the last node write of the setup may still be waiting for its tile, and
+    // a word taken meanwhile would wait behind it, so let the cluster go idle
+    clock_idle(64);
     send_beat(b, 2'b01);
     start = cycle;
     while (request_state[request] == ISSUED && cycle - start < DRAIN_TIMEOUT)
