@@ -1,7 +1,7 @@
 name,figure,value
 lpm_tile,bench_lanes,4
 lpm_tile,bench_level_cycles,8
-lpm_tile,bench_lookup_latency_cycles,145
+lpm_tile,bench_lookup_latency_cycles,135
 lpm_tile,bench_lookups_per_kclk,2000
 lpm_tile,cell_area_um2,2712
 lpm_tile,core_area_um2,12990.2
@@ -10,7 +10,7 @@ lpm_tile,excepted_endpoints,0
 lpm_tile,exceptions,1
 lpm_tile,hold_slack_ns,0.004049
 lpm_tile,period_ns,0.709
-lpm_tile,power_mw,41.5776
+lpm_tile,power_mw,41.5543
 lpm_tile,setup_slack_ns,0.003439
 lpm_tile,synth_cells,12920
 lpm_tile,timed_endpoints,23507

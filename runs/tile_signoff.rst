@@ -88,3 +88,32 @@ Not run
 Flat timing of the tile inside the top, the project's own scan shift
 simulation and its four-state check after reset were not run for this
 record.
+
+Third and fourth runs
+---------------------
+
+The cluster testbench gained the ``banks`` run, which reaches every tile
+and lane, and its idle-latency probe now waits for the setup to finish. On
+the same layout the third run caught 27 of 30 mutants over all modules and
+18 of 20 in control logic, so the pending row for mutants no longer covered
+a miss::
+
+    FAIL  mutants      2 of 3 items passed, 412 s
+            fail pending/all: nothing fails under the pending row lpm_tile:mutants:all: remove the row
+    SIGNOFF FAIL lpm_tile (not signed off): 26 passed; failed: mutants
+
+With the row removed, the fourth run (commit 2a405fa, layout unchanged)
+passed every check that applies::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_lookups_per_kclk=2000 bench_lookup_latency_cycles=135 bench_level_cycles=8
+             synth_cells=12920 power_mw=41.554 setup_slack_ns=0.003439 hold_slack_ns=0.004049
+    SIGNOFF PASS lpm_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The remaining three mutant survivors (a double error that still updates the
+best match, which the error code hides, and two stuck valid bits that only
+feed the lane's clock-gate enable) change no output that the bench could
+see.
