@@ -42,10 +42,68 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def -j $(CI_CORES)
 
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory check-floorplan check-withdrawn
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-top check-withdrawn
 
 # the last netlist of the flow at each level against the RTL
 
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_NETLIST=$(BUILD)/$(TILE)/$(CI_TILE_STAGE).v
 	$(MAKE) --no-print-directory equiv-top EQUIV_TOP_NETLIST=$(BUILD)/$(TOP)/$(CI_TOP_STAGE).v
+
+# sign-off: every level to GDS, the sign-off command on each, then the project's own checks
+
+STA ?= sta
+SIGNOFF_CORES := 8
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_THREADS := 4
+FLAT_TIMEOUT := 3600
+FLAT_DIR = $(CHECKS_DIR)/flat_timing
+FLAT_TIMING_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+.PHONY: signoff signoff-build signoff-tile signoff-top flat-timing $(FLAT_TIMING_RUNS) slvt-share \
+  check-floorplan-top floorplan-final-tile floorplan-final-top
+
+# The build stops the sign-off at its first failure. After it, every run and check goes
+# on past a failure (-k), and make fails at the end if any did.
+signoff: signoff-build
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top signoff-own SCAN_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
+
+signoff-build: kit
+	$(MAKE) --no-print-directory gds-tile views-tile views-tile-typical
+	$(MAKE) --no-print-directory gds-top
+
+signoff-tile:
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+
+signoff-own: flat-timing slvt-share floorplan-final-tile floorplan-final-top check-withdrawn
+
+# flat timing of the top with every tile's netlist and parasitics, one session a mode and corner
+
+flat-timing: $(FLAT_TIMING_RUNS)
+
+$(FLAT_TIMING_RUNS): flat-timing-%:
+	mkdir -p $(FLAT_DIR)
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) TOP=$(TOP) TILE=$(TILE) OUT_DIR=$(FLAT_DIR) \
+	  timeout $(FLAT_TIMEOUT) $(STA) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || { grep -E '^(flat timing|FAIL|Error)' $(FLAT_DIR)/$*.log; tail -3 $(FLAT_DIR)/$*.log; exit 1; }
+	grep -E '^flat timing' $(FLAT_DIR)/$*.log
+
+# SLVT share of each level's final netlist
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.v)
+
+# floorplan and scan targets of the top, placed for CI and final for sign-off
+
+check-floorplan-top: $(CLUSTER_DIR)/3_place.odb
+	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(OPENROAD) -exit -no_splash -threads 4 scripts/check_floorplan_top.tcl
+
+floorplan-final-tile:
+	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) STAGE=6_final $(OPENROAD) -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+floorplan-final-top:
+	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) STAGE=6_final $(OPENROAD) -exit -no_splash -threads 4 scripts/check_floorplan_top.tcl

@@ -33,6 +33,21 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 proc layer_number {name} { [$::tech findLayer $name] getRoutingLevel }
 
+# routing levels of a net's wire segments
+proc wire_levels {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set levels {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $segments} { lappend levels [[$decoder getLayer] getRoutingLevel] }
+    }
+    lsort -unique -integer $levels
+}
+
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
@@ -169,13 +184,8 @@ foreach net [$block getNets] {
             if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_number M6]} { lappend high [$net getName] }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] }
-        }
-    }
+    set levels [wire_levels $net]
+    if {[llength $levels] && [lindex $levels end] > $top_level} { lappend high [$net getName] }
 }
 check [expr {![llength $high]}] "[llength [lsort -unique $high]] nets with wires above [lindex [split $signal_layers -] end]"
 set blocked {}
