@@ -200,9 +200,9 @@ def trace_back(module, net, stop_ports, prefix, flops, state):
         elif re.match(r"^SDFH", master):
             flops.append((f"{prefix}{instance}", master))
             net = pin_net(module, instance, "SI")
-        elif re.match(r"^(BUF|HB)", master):
+        elif re.match(r"^(BUF|HB|CKBUF)", master):
             net = pin_net(module, instance, "A")
-        elif re.match(r"^INV", master):
+        elif re.match(r"^(INV|CKINV)", master):
             state["inverters"] += 1
             net = pin_net(module, instance, "A")
         else:
