@@ -10,6 +10,7 @@ source $platform/setRC.tcl
 source flow/$level/floorplan.tcl
 
 scan_swap
+run_level_step fences
 
 # ports
 source flow/$level/pins.tcl

@@ -8,6 +8,12 @@ proc run_hook {name} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
+# steps that only some levels have, from flow/LEVEL/NAME.tcl
+proc run_level_step {name} {
+    set file flow/$::level/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
 source flow/$level/settings.tcl
 
 # technology and cells
@@ -23,7 +29,7 @@ foreach name [split [string trim [read [open $kit/memories.txt]]] "\n"] {
 if {![info exists corners]} { set corners slow }
 if {[llength $corners] > 1} { define_corners {*}$corners }
 foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt {LVT RVT SLVT} {
         foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -47,6 +53,10 @@ proc read_stage {stage} {
     read_db $::build_dir/$stage.odb
     read_sdc constraints/$::level.func.sdc
     source $::platform/setRC.tcl
+    if {[info exists ::layer_resistance]} {
+        dict for {layer resistance} $::layer_resistance { set_layer_rc -layer $layer -resistance $resistance }
+    }
+    if {[info exists ::signal_wire_layers]} { set_wire_rc -signal -layers $::signal_wire_layers }
     if {[info exists ::clock_wire_layer]} { set_wire_rc -clock -layer $::clock_wire_layer }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

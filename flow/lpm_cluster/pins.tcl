@@ -2,9 +2,13 @@
 # key stream at the top, then the controls, the result stream and scan. The
 # reset meets key_ready and result_valid in one gate (both are low while
 # rst_n is low), so those pins sit together.
+# The pins go on the platform's routing tracks, whose offset differs from the
+# layer's own in the technology LEF, since a pin between tracks is flagged by
+# the router.
 set layer [$tech findLayer $pin_layer]
-set track_pitch [expr {double([$layer getPitch]) / $dbu}]
-set track_offset [expr {double([$layer getOffset]) / $dbu}]
+set tracks [[$block findTrackGrid $layer] getGridY]
+set track_offset [expr {double([lindex $tracks 0]) / $dbu}]
+set track_pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
 set pin_width [expr {double([$layer getWidth]) / $dbu}]
 
 proc port_names {pattern order} {

@@ -37,6 +37,9 @@ set pin_depth 0.5
 set pin_group_gap 8.0
 
 # power grid
+# The platform gives M8 and M9 no resistance, which stops any drop analysis, so
+# they take the values of the extraction rules.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set m5_strap_pitch 10.8
 set m6_strap_pitch 21.6
 set m7_strap_pitch 10.8
@@ -46,6 +49,8 @@ set m9_strap_pitch 21.6
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_layer_range M2-M7
+set route_adjustment $grt_adjustment
 
 # scan
 set scan_chains 8
@@ -59,5 +64,38 @@ set dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP
 set port_buffer BUFx2_ASAP7_75t_L
 
 # placement
+# The top's long wires run in the band on M4 and M6 and climb on M5 and M7,
+# so wires are estimated on those layers rather than the platform's average.
 set place_density 0.60
 set max_fanout 24
+set signal_wire_layers {M4 M5 M6 M7}
+
+# ports joined by gates alone
+set direct_ports {rst_n key_ready result_valid*}
+
+# clock tree
+# The tiles are sinks of the same tree. Their Liberty views carry the insertion
+# delay inside the tile, which the tree builder balances against the top's
+# registers, so a tile's clock pin is reached that much earlier.
+set macro_master_name $tile_master_name
+set clock_wire_layer M5
+# The trunk runs some 470 um from the clock pin to the middle of the tiles and
+# the band. With buffers up to BUFx12f its stages were 130 um long with 100 ps
+# edges at their inputs, so the larger buffers are allowed too.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 55
+set clock_max_skew 30
+
+# timing repair after the tree
+# The flow's timer reads the paths from rst_n to key_ready and result_valid as
+# missing once the tree is built, and repair that went by them stopped with
+# crossbar paths open.
+set hold_margin 8
+set setup_margin 5
+set repair_close_reachable 1
+
+# fill, in the three thresholds that the cells use
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,35 @@
+set corners {slow fast}
+source flow/common/setup.tcl
+read_stage 5_1_grt
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# The guides of the global route stage are kept in the database. They are
+# made again only where the database was written without them.
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} { set guided 1; break }
+}
+if {!$guided} {
+    set_global_routing_layer_adjustment $route_layer_range $route_adjustment
+    global_route -congestion_iterations 50
+}
+estimate_parasitics -global_routing
+
+# antennas and detailed route
+# A single call left some 10,300 shorts on M7 over the lower northwest tiles,
+# where the upper tiles' ports run, and its rounds stopped gaining after the
+# second. A call that ends after one round clears them in its closing step, so
+# the route is made in two calls, the second going on from the first's wires.
+repair_antennas
+detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 1
+detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 64
+check_antennas
+run_hook route
+
+# Fill goes in once the wires stand, so that repairs on the routed top still find room.
+filler_placement $fill_cells
+check_placement
+
+write_stage 5_route
