@@ -19,9 +19,9 @@ ci-model: model-test
 # bench, design description and mutants at both levels
 
 ci-function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_$(TOP)_function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_$(TOP)_function
 	if [ -f signoff/$(TILE).toml ]; then \
-	  $(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_$(TILE)_function; \
+	  $(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_$(TILE)_function; \
 	else echo "FAIL: signoff/$(TILE).toml is missing"; exit 1; fi
 
 # the flow at full size, as far as it goes at each level
