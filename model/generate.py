@@ -117,6 +117,10 @@ class Case:
     def ops(self):
         return self.phases[-1][1]
 
+    @property
+    def words(self):
+        return sum(bin(beat[0]).count("1") for beat in self.beats)
+
     def next_tag(self):
         tag = self.tag
         self.tag = (self.tag + 1) % 4096
@@ -924,10 +928,26 @@ def case_config():
     case.relocate(2, 6, reuse.bits, reuse.length, old_base, reuse)
     mix(60, [(6, px), (6, reuse)])
 
-    # mask and frame rewrites wait for the lane to drain
+    # Mask and frame rewrites wait for the lane to drain. Lone lane 2 words
+    # pass through every intake position first. The mask write then takes
+    # positions 6 and 7, and the lane 3 beats behind it wait in positions 0 to
+    # 5 for lane 1 to drain, so their second words are held in positions that
+    # last took a lone word. Each must still leave with the control of its own
+    # table.
+    for _ in range(8):
+        case.lookup_beat(1, (2, make_key(rng, case.tables[(2, 2)])))
+    while (case.words + 2) % 8:
+        case.lookup_beat(1, (2, make_key(rng, case.tables[(2, 2)])))
     case.mask(1, 1 << 1)
+    for _ in range(3):
+        case.lookup_beat(3, (3, make_key(rng, case.tables[(3, 3)])), (7, make_key(rng, case.tables[(3, 7)])))
     mix(20)
     case.mask(1, 1 << 1 | 1 << 5)
+
+    # Lane 3 is quiet when these words join it, so only their queue entries
+    # hold back the write that closes the lane. Were it taken early, the lane
+    # would stop forwarding and both results would be lost.
+    case.lookup_beat(3, (3, make_key(rng, case.tables[(3, 3)])), (7, make_key(rng, case.tables[(3, 7)])))
     case.mask(3, 0)
     mix(40)
     order = [4, 6, 0, 2, 1, 7, 5, 3]
