@@ -13,13 +13,13 @@ EQUIV_BUDGET := 1800
 equiv-tile: $(KIT_DIR)/memories.txt
 	SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) $(PYTHON) tools/equiv.py --level $(TILE) \
 	  --level-dir $(BUILD)/$(TILE) --netlist "$(EQUIV_TILE_NETLIST)" --work $(CHECKS_DIR)/equiv/$(TILE) \
-	  --sdc constraints/$(TILE).func.sdc --kit $(KIT_DIR) --vt "LVT RVT" \
+	  --sdc constraints/$(TILE).func.sdc --kit $(KIT_DIR) --vt "LVT RVT SLVT" \
 	  --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET) --rtl $(CHECK_RTL)
 
 equiv-top: $(KIT_DIR)/memories.txt
 	SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) $(PYTHON) tools/equiv.py --level $(TOP) \
 	  --level-dir $(BUILD)/$(TOP) --netlist "$(EQUIV_TOP_NETLIST)" --work $(CHECKS_DIR)/equiv/$(TOP) \
-	  --sdc constraints/$(TOP).func.sdc --kit $(KIT_DIR) --vt "LVT RVT" --blackbox $(TILE) \
+	  --sdc constraints/$(TOP).func.sdc --kit $(KIT_DIR) --vt "LVT RVT SLVT" --blackbox $(TILE) \
 	  --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET) --rtl $(CHECK_RTL)
 
 # four-state runs of the testbench from reset, and from random start states
