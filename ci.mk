@@ -27,7 +27,7 @@ ci-function:
 # the flow at full size, as far as it goes at each level
 
 CI_TILE_STAGE ?= 6_final
-CI_TOP_STAGE ?= 3_place
+CI_TOP_STAGE ?= 6_final
 
 ci-flow: kit
 	$(MAKE) --no-print-directory $(BUILD)/$(TILE)/$(CI_TILE_STAGE).odb

@@ -466,6 +466,10 @@ The tile height is the larger of two bounds:
   a gap of 2.16 um between them. The gap is the smallest whole number of
   rows over the halo that keeps the upper macro's pins on the M4 tracks.
 
+These figures are those of the frozen RTL (commit 12a55bf): the tile's
+netlist did not change at the freeze, so its outline is the one derived
+here, and the top's box below follows from it.
+
 ================================ ============================================
 Quantity                          Value
 ================================ ============================================

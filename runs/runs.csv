@@ -23,3 +23,14 @@ top_place_11,2026-12-23,49b3ac6+rtl,lpm_cluster,place,-53.2,-303.1,8.1,5708,,117
 top_place_12,2026-12-23,49b3ac6+rtl,lpm_cluster,place,0.0,0.0,2.6,,,11738.9,79238,experiment on the top_place_11 floorplan with scan_in and scan_out false in the functional mode (not in the constraints); worst functional slack +28.1
 tile_signoff_3,2026-12-23,2a405fa,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF FAIL: only the pending row for mutants, which no longer covered a miss (27 of 30 caught)
 tile_signoff_4,2026-12-23,2a405fa,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF PASS: 27 checks passed; IR 0.59%; power 41.6 mW; mutants 27 of 30 and 18 of 20
+top_route_1,2026-12-23,c20ee34+pd,lpm_cluster,route,-168.4,-1263.4,2.6,0,10285,12861.0,89395,earlier netlist; detailed route stopped after five rounds with 10132 M7 shorts over u_tile4 and u_tile5 and 242 port pins off the M4 tracks
+top_synth_2,2026-12-24,2a405fa,lpm_cluster,synth,5.7,0.0,,,,9325.6,59431,shortened intake and placement paths; 15446 flops
+top_place_13,2026-12-24,2a405fa+pd,lpm_cluster,place,0.0,0.0,20.4,,,12110.5,80550,scan chains in halves around the tile chains; reset paths to key_ready and result_valid left untouched; worst +28.2 with ideal clocks
+top_cts_1,2026-12-24,2a405fa+pd,lpm_cluster,cts,-32.8,-93.5,-49.4,,,12497.5,83398,one tree with the tiles balanced by their views; insertion 499.5 ps at SS and 336.0 ps at FF; only the three reset paths miss
+top_grt_1,2026-12-24,2a405fa+pd,lpm_cluster,grt,-39.3,-177.9,-44.7,0,,13493.7,90714,no gcell edge out of tracks; scan_en tree repaired against the shift mode; six hub and tile paths within 39 ps
+top_route_2,2026-12-24,2a405fa+pd,lpm_cluster,route,-23.8,-64.1,-40.8,0,0,13494.3,90726,flow extraction at SS; only the three reset paths miss; shift setup +872.2; two router calls; 4046018 fill cells
+top_tree_1,2026-12-24,17a1f72+tree,lpm_cluster,final,0.1,0.0,-21.5,,0,13390.0,91116,copy build/pd_top3; hand-built trunk and hub trees; latency SS 391.4 routed (main 469.9); per corner SS setup -30.2 on key_valid to u_key_edge; SS hold -36.2 and FF hold -55.1 on rst_n to outputs
+top_tree_2,2026-12-24,17a1f72+tree,lpm_cluster,final,-18.2,-53.0,-89.9,,0,13007.1,89204,copy; one more buffer level under each hub root; latency SS 398.2 routed; per corner SS setup -15.1 SS hold -34.9 FF hold -57.5; worse than top_tree_1 in the flow report
+top_tree_3,2026-12-24,17a1f72+tree,lpm_cluster,final,-15.9,-45.5,-58.7,,0,13143.5,87977,copy; trunk to x 400 and four hub roots; latency SS 387.3 spread 137.8; only rst_n to key_ready and result_valid fail per corner (SS setup -15.7 SS hold -36.1 FF hold -53.1); scan_en at a tile pin 3.64 ns (main 3.67); not ported
+top_signoff_1,2026-12-24,2a405fa+pd,lpm_cluster,signoff,3.0,,8.2,0,0,13494.3,90726,run not ended at record time; slack 36 of 36 and drc and lvs passed; equiv and rtl fail on 32 stitched tile scan inputs; mutants 25 of 30; electrical port_buffers on the four reset-path ports
+top_mutants_2,2026-12-24,dcf0c83,lpm_cluster,mutants,,,,,,,,mutants-only run after the config case grew: 27 of 30 caught (bar 26); survivors change only the placement cycle or an ended walk's pointer

@@ -1,0 +1,30 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 12a55bf. From there on an RTL change needs a
+reason from a report, a review or a failing test.
+
+The last changes before the freeze were asked for by the top's placed
+timing (``runs/top_placement.rst``, run top_place_11)::
+
+    u_hub.u_intake.read_pointer[0] -> head_control[0][1]   14 gates   -26.5 ps
+    g_lane[1].u_crossbar.place_to[6]   fanout 112, five-buffer chain  -43.5 ps
+
+Commit 12a55bf registered the intake's table decode and lane choice ahead
+of the join, and copied each placement select once for every 28 context
+bits. The synthesis estimate went from -216.8 ps to +5.7 ps, and the placed
+top from -53.2 ps to +28.2 ps (top_place_13). A cycle-by-cycle trace of the
+ports was unchanged on every bench run.
+
+On the frozen netlists the tile is 140.94 x 93.96 um at 62% utilization
+(12,920 synthesized cells, 4,275 flip-flops) and the top's box is
+956.88 x 478.44 um (59,431 synthesized cells, 15,446 flip-flops), as the
+specification derives in its floorplan section.
+
+Known RTL causes left open at the freeze, each with its report:
+
+- ``rtl/lpm_key_edge.sv`` and ``rtl/lpm_result_edge.sv`` gate ``key_ready``
+  and ``result_valid`` with the ``rst_n`` port, as the Interface document
+  requires. The flow's own timer reads these port-to-port paths at -23.8 ps
+  setup and -40.8 ps hold at SS, and sign-off meets them
+  (``runs/top_signoff.rst``).

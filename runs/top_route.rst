@@ -1,0 +1,196 @@
+Top clock tree and routing
+==========================
+
+The top was taken from placement to GDS on the netlist with the shortened
+intake and placement paths (59,431 cells, 15,446 flip-flops, synthesis
+estimate +5.7 ps). The stages are the targets ``cts-top``, ``grt-top``,
+``route-top``, ``final-top`` and ``gds-top`` of ``flow/lpm_cluster/cluster.mk``.
+Each writes its database, DEF and netlist. Timing at every stage is at SS and
+FF together, with the tiles' Liberty views of the corner.
+
+Scan chains
+-----------
+
+Top chain k now runs from ``scan_in[k]`` through the first half of top
+segment k, the four chains of ``u_tile<k>`` and the second half of segment k
+to ``scan_out[k]``. The first half is walked from the west edge eastwards and
+the second back westwards, and each chain begins and ends on the edge
+register nearest to its scan pin. The scan ports are then timed in the
+functional mode against the same port budgets as every other port, with no
+exception, and none of them is among the failing paths. The scan shift
+simulation of the final netlist (``make scan-top``) passes::
+
+    chain 0: 6205 flip-flops, 208 inverters, inverted
+    ...
+    chain 7: 6206 flip-flops, 186 inverters, not inverted
+    SCAN PASS 8 chains
+
+Chain 0 holds the top's cells in positions 0 to 964 (starting at
+``u_result_edge.result_data[4]``), the tile's 4,275 in 965 to 5,239, and
+the top's again in 5,240 to 6,204 (ending at ``u_result_edge.result_data[7]``).
+
+Clock tree
+----------
+
+One tree drives the eight tiles' ``clk`` pins and the top's registers. The
+tree builder takes the tiles' insertion delay from the ``max_clock_tree_path``
+arcs of their views (about 150 ps at SS) and reaches the tiles that much
+earlier than the registers. The buffer list goes up to ``BUFx24``. With
+``BUFx12f`` at most, the trunk from the clock pin to the middle of the sinks
+ran in 130 um stages with 100 ps edges at their inputs. On one placement
+of the earlier netlist the mean insertion was 598 ps with those buffers and
+560 ps with the larger ones and a 60 um spacing. The spacing was dropped
+again, because on the next placement it made a chain of single-load buffers
+at 31 ps each.
+
+========================================== ============ ============
+Figure (placement estimate, ``4_cts``)      SS           FF
+========================================== ============ ============
+register insertion, mean                    499.5 ps     336.0 ps
+register insertion, min to max              496.9 to     329.7 to
+                                            502.6 ps     344.5 ps
+tile ``clk`` pins, mean                     345.5 ps     243.8 ps
+register mean less tile pin mean            154.0 ps     92.3 ps
+edge (port) registers, mean                 501.7 ps     333.6 ps
+registers behind the lane 0 to 3 gates      499.3 to     334.7 to
+                                            500.6 ps     343.4 ps
+========================================== ============ ============
+
+The difference between the registers and the tile pins matches the tiles'
+own insertion (160.7 ps at SS and 95.3 ps at FF in the tile's sign-off)
+within 7 ps. The four crossbar clock gates' registers lie within 1.5 ps of
+each other at SS. On the extracted top (``6_final``) the register insertion
+is 469.9 ps at SS (spread 31.2 ps) and 303.2 ps at FF, the tile pins
+329.8 ps and 219.9 ps.
+
+The insertion is large for a port timing that counts from the mean clock
+arrival. The 5% derate applies to the whole clock latency on each side of a
+port path and no common path is credited, so every port path loses about a
+tenth of the insertion (47 ps at SS). On the earlier netlist a tree of the
+top's registers alone reached 380 ps, and a separate tree for the tiles
+reached their pins at 366 ps, so a balanced tree cannot come much below
+500 ps from a clock pin at the west edge.
+
+Direct paths from the reset
+---------------------------
+
+``rst_n`` reaches ``key_ready`` and ``result_valid`` through one gate each
+(``rtl/lpm_key_edge.sv``, ``assign key_ready = ready & rst_n``, and
+``rtl/lpm_result_edge.sv``, ``assign result_valid = valid & {2{rst_n}}``).
+Between the budgets of 320 ps in and 285 ps out, with 21 ps of setup
+uncertainty, such a path has 83 ps for its delay, and its hold check asks
+for 8 ps. Both ends refer to a register at the mean clock arrival. The
+flow's timer credits no common clock path between the two references
+(``clock reconvergence pessimism 0.00`` in its report), so it charges the
+5% derate on the whole latency, about 47 ps at SS, to each check. It then
+reads the paths as missing hold and pads them, which moved the miss to
+setup (-150 ps on ``result_valid[1]``) and, with the buffers placed on
+``rst_n``, made the reset's path into ``u_key_edge.word_valid`` miss by
+37 ps.
+
+The sign-off timing credits the common path. Without any padding it meets
+hold on these paths at FF in the functional mode (+9.0 ps on
+``result_valid[1]``) and at SS in the shift mode (+22.8 ps). The nets of the
+paths now stay untouched from placement on
+(``flow/lpm_cluster/direct_paths.tcl``), and the reset's register input gets
+a buffer of its own that hold repair can pad. The flow's own reports keep
+showing the three paths as its only misses (-23.8 ps setup at SS, -40.8 ps
+and -30.2 ps hold). Registering both outputs in the RTL would remove the
+paths and the doubt.
+
+Global route
+------------
+
+Global routing keeps the platform's adjustment of 0.25 on M2 to M7. The
+tree is evened out on the global routes before repair, because the real
+layers of its wires raised the register spread at SS from 6 ps to 49 ps.
+Repair then runs at both corners in the functional mode, and once in the
+shift mode's constraints with ``scan_en`` free. Without that step the
+``scan_en`` tree, which case analysis hides in the functional mode, came out
+3.5 ns deep and the shift mode missed setup by 758 ps at 1,990 endpoints.
+
+The run was judged at ``5_1_grt`` before the detailed route::
+
+    GRT-9010 932 gcell edges exceed the adjusted capacity by 932 tracks; all have free tracks.
+    5_1_grt: setup worst slack -39.3 ps, total negative slack -177.9 ps, hold worst slack -44.7 ps
+
+No gcell edge ran out of tracks. Apart from the three reset paths, five
+paths from the hub to ``u_tile4``, ``u_tile2`` and ``u_tile1`` and one
+from ``u_tile2`` missed by 5 to 39 ps, and the repair after the detailed
+route closed all of them.
+
+Repair had stopped at the reset paths in the first runs, which it cannot
+close, and left crossbar paths at -69 ps with ``INVx1`` cells driving
+15 fF at 240 ps edges. The top's settings now ask repair to close the other
+ends all the same (see ``tools/README.rst``).
+
+Detailed route
+--------------
+
+The first detailed route left 10,300 shorts on M7 over ``u_tile4`` and
+``u_tile5`` after five rounds, two signal nets on one track over the whole
+height of a tile, where the upper tiles' ports run down to the band. The
+rounds stopped gaining after the second. A call that ends after one round
+clears them in its closing step (34,027, 11,016, then 191 violations), and
+a second call goes on from those wires to none. The route is made in these
+two calls.
+
+The first route also left 242 ``RightWayOnGridOnly`` markers on M4, one at
+each port pin: the pin script had taken the track offset from the
+technology LEF (0) while the platform's M4 tracks start at 12 nm. The pins
+are now placed on the block's own track grid, as in the tile.
+
+Repair on extracted wires after the route ran two rounds::
+
+    RCX-0911 Round 2 kept: setup slack -27.551, total -75.332, hold slack -44.503, pins at or over limits 0.
+
+Fill uses all three thresholds, because the top has SLVT cells. The band is
+mostly empty at 10.4% use, so 4,046,018 fill cells go in and the final DEF
+is 500 MB.
+
+Results
+-------
+
+======================================== ================ ================
+Figure                                    ``4_cts``        ``6_final``
+======================================== ================ ================
+setup worst slack (func, SS)              -32.8 ps         -23.8 ps
+setup worst slack (func, FF)              +12.4 ps         +20.0 ps
+hold worst slack (func, SS)               -49.4 ps         -40.8 ps
+hold worst slack (func, FF)               -37.6 ps         -30.2 ps
+setup worst slack (shift, SS)                              +872.2 ps
+setup worst slack (shift, FF)                              +916.0 ps
+hold worst slack (shift, SS / FF)                          -40.8 / -30.2 ps
+failing endpoints (each check)            3                3 (reset paths)
+cells (no taps and fill)                  83,398           90,726
+cell area                                 12,497.5 um2     13,494.3 um2
+router violations                                          0
+unrouted nets                                              0
+======================================== ================ ================
+
+The ``6_final`` figures are from the flow's own extraction, the rest from
+placement estimates. Hold repair added some 7,800 buffers, most of them on
+the key stream inputs, whose hold at the edge registers asks for the
+derate on the latency. The whole chain from the netlist took about 11
+minutes on 8 threads, pictures included:
+
+============================================= =========
+Target                                         Time
+============================================= =========
+``floorplan-top``, ``place-top``, ``cts-top``  1.4 min
+``grt-top``                                    1.5 min
+``route-top``                                  3.2 min
+``final-top`` (both modes' timing included)    2.6 min
+``gds-top``                                    1.8 min
+============================================= =========
+
+The GDS holds the tiles as cells: the tile's own GDS is read first, and the
+top's stream adds only what the tile's does not hold::
+
+    merge: 140 cells from the tile, 393 in all, 8 tiles placed
+
+Not checked here
+----------------
+
+The static drop of the grid, the clock-pin slew at TT and flat timing of
+the tiles inside the top are left to the sign-off run.

@@ -1,0 +1,115 @@
+Top sign-off
+============
+
+The routed top (``runs/top_route.rst``) was signed off with ``signoff run
+signoff/lpm_cluster.toml --record -j 8`` on the final DEF and the merged GDS,
+in both modes (``func`` at 709 ps, ``shift`` at 5 ns) at SS, TT and FF. The
+tiles are timed by their Liberty views, one for each corner. The typical
+view was written for this run from the tile's final database in a session
+of its own (``make views-tile-typical``). The bench is the cluster
+testbench, which tests each tile where it stands. The supplies enter at
+an area array of 16 um bumps on the M9 straps, each rail on a 43.2 um grid
+with the other rail offset by half a pitch, five points a bump.
+
+Verdict
+-------
+
+The run started at 00:35 and had not ended when this record was written
+(02:05). Its printed results so far::
+
+    PASS  lock, size, design, structure, bench, coverage, crossings, gatesim,
+          grid, macros, lvs, placement, drc, parasitics, slack (36 of 36), corners
+    FAIL  equiv        fail macros: 32 of 3928 macro inputs differ from the synthesised netlist
+    FAIL  rtl          fail macros: 32 of 3928 macro inputs differ from the RTL
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    FAIL  electrical   fail port_buffers: 4 ports meet logic with no buffer or pad between:
+                       key_ready, result_valid[0], result_valid[1], rst_n
+
+The routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals
+and record checks were still running at about 02:14, when the session that
+had started the run stopped, which ended the run. It wrote no report, so
+it has no verdict, and routing, power, IR drop, clocks, the SDC checks and
+the record are unjudged at the top. With the four failures above it could
+not have been PASS. A second run of the remaining timing, routing and logic
+checks follows below where it ended in time.
+
+Failing items
+-------------
+
+Logic
+~~~~~
+
+The 32 scan inputs of the tiles are tied low in the RTL and in the
+synthesized netlist, and the layout stitches them into the chains::
+
+    FAIL  equiv   fail macros: 32 of 3928 macro inputs differ from the synthesised netlist:
+                  u_tile7/scan_in[0], u_tile7/scan_in[1], ... and 27 more
+    FAIL  rtl     fail macros: 32 of 3928 macro inputs differ from the RTL: ...
+
+The ``[[inserted]]`` entry named only the top's scan ports. It now names
+``u_tile*/scan_in*`` as well, with the reason, and this was not yet rerun.
+
+Function
+~~~~~~~~
+
+The top's mutants check misses its bar::
+
+    FAIL  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught
+
+=============================================== ==================================================
+Place                                            Mutant that survived
+=============================================== ==================================================
+``rtl/lpm_key_intake.sv:90``                     ``write_first && write_slot[i]`` stuck at 1
+``rtl/lpm_frame_table.sv:32``                    bit 0 of the entry read address inverted
+``rtl/lpm_placement.sv:86``                      ``response_staged`` stuck at 0 in ``limit``
+``rtl/lpm_hub.sv:264``                           ``queue_empty[3]`` stuck at 1 in ``lane_idle``
+``rtl/lpm_lane.sv:226``                          ``update_pointer`` stuck at 1 (``u_tile6``)
+=============================================== ==================================================
+
+The control class survivor (``rtl/lpm_lane.sv:337``, ``~reset`` stuck at 0
+before ``to_next``) leaves that class within its bar. These are misses of
+the testbench, not of the layout.
+
+After the run the config case gained a lane 3 mask write behind queued
+lane 3 keys and lone second words through every intake position. A
+mutants-only run on the same RTL (``build/signoff/ver3_mut``) then caught 27
+of 30, with the ``lpm_hub.sv:264`` and ``lpm_key_intake.sv:90`` mutants
+caught. The three left change only the cycle of placement or the pointer of
+an ended walk, so no port shows them. The pending row was removed.
+
+Timing
+~~~~~~
+
+Sign-off's own extraction and timing, one mode and corner a session, read
+(worst slack of each check, in ps):
+
+======== ============ ============ ============ ============ ============ ============
+Mode      setup SS     hold SS      setup TT     hold TT      setup FF     hold FF
+======== ============ ============ ============ ============ ============ ============
+func      +3.0         +22.5        (not read)   (not read)    +59.7        +8.2
+shift     +936.6       +22.5        +948.7       +13.8        +955.7       +8.2
+======== ============ ============ ============ ============ ============ ============
+
+The worst setup path at SS is ``key_valid[0]`` into
+``u_key_edge.first_table[4]``. The paths from ``rst_n`` to ``key_ready``
+and ``result_valid``, which the flow's own timing reads as its only misses
+(-23.8 ps setup at SS, -40.8 ps hold), meet both checks here (hold +22.8 ps
+at SS and +9.0 ps at FF), because this timing credits the common clock path
+of the two port references. The worst slew at a data pin is 306 ps against
+the 320 ps limit at SS.
+
+Electrical
+~~~~~~~~~~
+
+The reset and the two outputs that it gates have no port buffer, so that
+the gate sits at the pins (see the placement record). Sign-off asks for a
+buffer at every port that switches. Now that the sign-off timing credits
+the common clock path of these port-to-port paths, port buffers fit their
+83 ps, and the next layout gives them buffers again.
+
+Not run or not judged
+---------------------
+
+The flat timing of the tiles inside the top was not run, and the top's
+slack leaves out the paths inside the tiles, which their own sign-off
+covers.
