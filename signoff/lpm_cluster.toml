@@ -32,9 +32,9 @@ lib = { slow = "build/lpm_tile/views/lpm_tile.slow.lib", typical = "build/lpm_ti
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flip-flops are swapped for scan flip-flops and stitched into eight chains during layout, each through the four chains of one tile, whose scan inputs are tied low in the RTL, and scan_en is low in functional use"
+reason = "the flip-flops are swapped for scan flip-flops and stitched into eight chains during layout, each through the four chains of one tile, and scan_en is low in functional use"
 
 # The supplies enter through an area array of 16 um bumps on the M9 straps. Each
 # rail has a bump on every second strap of its net and every 43.2 um along it,
