@@ -34,3 +34,4 @@ top_tree_2,2026-12-24,17a1f72+tree,lpm_cluster,final,-18.2,-53.0,-89.9,,0,13007.
 top_tree_3,2026-12-24,17a1f72+tree,lpm_cluster,final,-15.9,-45.5,-58.7,,0,13143.5,87977,copy; trunk to x 400 and four hub roots; latency SS 387.3 spread 137.8; only rst_n to key_ready and result_valid fail per corner (SS setup -15.7 SS hold -36.1 FF hold -53.1); scan_en at a tile pin 3.64 ns (main 3.67); not ported
 top_signoff_1,2026-12-24,2a405fa+pd,lpm_cluster,signoff,3.0,,8.2,0,0,13494.3,90726,run not ended at record time; slack 36 of 36 and drc and lvs passed; equiv and rtl fail on 32 stitched tile scan inputs; mutants 25 of 30; electrical port_buffers on the four reset-path ports
 top_mutants_2,2026-12-24,dcf0c83,lpm_cluster,mutants,,,,,,,,mutants-only run after the config case grew: 27 of 30 caught (bar 26); survivors change only the placement cycle or an ended walk's pointer
+top_signoff_2,2026-12-24,9ecf641,lpm_cluster,signoff,,,,,,,,partial run of routing and timing groups stopped at 02:55 before reporting; equiv refused the tile scan pins under [[inserted]]

@@ -113,3 +113,20 @@ Not run or not judged
 The flat timing of the tiles inside the top was not run, and the top's
 slack leaves out the paths inside the tiles, which their own sign-off
 covers.
+
+Second, partial run
+-------------------
+
+``signoff run signoff/lpm_cluster.toml --only
+routing,clocks,sdc,constrained,exceptions,electrical,equiv -j 8`` was started
+on the same layout at 02:24 to judge what the first run left open. Its
+configuration still named ``u_tile*/scan_in*`` under ``[[inserted]]``,
+which the command refuses because that entry takes top ports only::
+
+    ERROR equiv        0 of 1 items passed, 114 s
+            error run: [[inserted]] ports: u_tile*/scan_in* matches no port of the final netlist
+
+The entry was taken back to the top's scan ports, and the stitched tile
+scan inputs stay in ``signoff/pending``. The run was stopped at 02:55,
+still extracting, before any other check reported, so routing, power, IR
+drop, clocks, the SDC checks and the record remain unjudged at the top.
