@@ -41,6 +41,20 @@ and the partial whole run recorded in `runs/top_signoff.rst`; the open
 items are listed in `signoff/pending`. The RTL is frozen at commit
 12a55bf (see `runs/rtl_freeze.rst`).
 
+## Open items
+
+- The top is not signed off. Its one whole run ended without a verdict, and
+  a second, partial run was stopped before it reported, so routing, power,
+  IR drop, clocks and the SDC checks are unjudged there
+  (`runs/top_signoff.rst`). Every known miss is in `signoff/pending`.
+- The flow's own timer reads the top's reset gates at -23.8 ps setup and
+  -40.8 ps hold, which sign-off meets; a shallower top clock tree was tried
+  three times and not adopted (`runs/top_clock_tree.rst`).
+- Flat timing across the hierarchy has not been rerun on the final top.
+- `make ci` has been run piece by piece, not end to end from a clean clone,
+  and with mutants at both levels and the top routed it takes longer than
+  30 minutes. `make signoff` has not been run whole.
+
 ## Using it
 
 The test command, which CI runs through `.ci/run`, is
