@@ -3,7 +3,8 @@ CLUSTER_SETUP := flow/common/setup.tcl $(wildcard $(PNR_HOOK_DIR)/*.tcl) flow/$(
 
 # tile views from the tile flow
 TILE_VIEW_DIR ?= $(VIEWS_DIR)
-CLUSTER_VIEWS := $(TILE_VIEW_DIR)/$(TILE).lef $(TILE_VIEW_DIR)/$(TILE).slow.lib flow/$(TOP)/views.tcl
+CLUSTER_VIEWS := $(TILE_VIEW_DIR)/$(TILE).lef $(TILE_VIEW_DIR)/$(TILE).slow.lib $(TILE_VIEW_DIR)/$(TILE).fast.lib \
+    flow/$(TOP)/views.tcl
 export TILE_VIEW_DIR
 
 # The sign-off times the top at the typical corner too, so the tile gets a
