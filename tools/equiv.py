@@ -74,7 +74,6 @@ def main():
     parser.add_argument("--vt", default="LVT RVT")
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
-    parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--threads", type=int, default=4)
@@ -144,15 +143,6 @@ def main():
                "--top", args.level, "--drop-port", args.scan_out]
     for pattern in PHYSICAL_CELLS:
         command += ["--drop-cells", pattern]
-    # the RTL ties the scan inputs of hardened blocks, the layout stitches them
-    with open(reference + ".boxes") as stream:
-        boxes = stream.read()
-    for box in args.blackbox:
-        match = re.search(r"module %s\(.*?input\s*(\[(\d+):(\d+)\])?\s*%s;" % (box, args.scan_in), boxes, re.S)
-        if not match:
-            fail(f"the box {box} has no input {args.scan_in}")
-        width = abs(int(match.group(2)) - int(match.group(3))) + 1 if match.group(1) else 1
-        command += ["--tie-pin", f"{box}/{args.scan_in}={width}'b{'0' * width}"]
     if subprocess.run(command).returncode != 0:
         fail("the netlist copy was not written")
 
