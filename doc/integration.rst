@@ -127,11 +127,11 @@ Scan
 ----
 
 The block is full scan with 8 chains. Chain k runs from ``scan_in[k]``
-through the first half of the top's segment k, the 4 chains of tile k and
-the second half of segment k to ``scan_out[k]``, so both ends of every chain
-are next to the west-edge pins. ``scan_en`` selects shift and also drives
-the test enable of every clock gate. It must be 0 in functional mode. Shift
-runs in mode ``shift`` at 5 ns.
+through an entry register, the 4 chains of tile k and then the top's segment
+k to ``scan_out[k]``. ``scan_out[k]`` comes from a register next to the
+west-edge pins. ``scan_en`` selects shift and also drives the test enable
+of every clock gate. It must be 0 in functional mode. Shift runs in mode
+``shift`` at 5 ns.
 
 Software obligations
 --------------------

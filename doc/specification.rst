@@ -389,15 +389,21 @@ Scan
 
 The design is full scan, built with the kit's scan flip-flops and without
 asynchronous resets. Each tile has 4 chains, stitched in its layout. The
-top's scan cells are divided into eight segments, strips of the hub band
-from south to north, the southern ones for the bottom-row tiles. Top chain
-k runs from ``scan_in[k]`` through the first half of top segment k, the four
-chains of tile k and the second half of segment k to ``scan_out[k]``. The
-first half is walked from the west edge eastwards and the second half back
-westwards, so both ends of every chain are registers beside the west-edge
-pins. ``scan_en`` selects shift and drives the test enable of each clock
-gate, so gated registers shift too. The chains are shifted in mode shift at
-5 ns.
+RTL joins the tile's chains into top chain k: ``scan_in[k]`` drives an
+entry register, which drives the first chain of tile k, each tile chain's
+output drives the next one's input, and the last tile chain drives
+``scan_out[k]``. The entry register splits the way from the west-edge pin to
+tile k, up to 800 um, into two cycles, and it samples ``scan_in[k]`` in both
+modes. The top's scan cells are
+divided into eight segments, strips of the hub band from south to north,
+the southern ones for the bottom-row tiles, and layout inserts segment k
+between the last chain of tile k and ``scan_out[k]``. Each segment is walked
+from its east end back westwards and ends on the edge register beside the
+west-edge pin of ``scan_out[k]``. Since the tile pins are joined as in the
+RTL, the layout's tile inputs are those of the RTL, and only the top's own
+scan flip-flops and the scan outputs are changed by stitching. ``scan_en``
+selects shift and drives the test enable of each clock gate, so gated
+registers shift too. The chains are shifted in mode shift at 5 ns.
 
 Memories
 --------

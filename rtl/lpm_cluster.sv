@@ -9,9 +9,7 @@ module lpm_cluster
   output logic [1:0]   result_valid,
   output logic [57:0]  result_data,
   input  logic         scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
 );
 
@@ -37,9 +35,9 @@ module lpm_cluster
   logic [TILES-1:0][15:0]                    cfg_rdata;
   logic [1:0]                                hub_result_valid;
   logic [57:0]                               hub_result_data;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES-1:0][3:0]                     tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TILES-1:0][3:0]                     tile_scan_in;
+  logic [TILES-1:0]                          scan_entry;
 
   lpm_reset_pipe #(
     .TILES      (TILES),
@@ -115,7 +113,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[0]),
     .tile_id   (3'd0),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[0]),
     .scan_out  (tile_scan_out[0])
   );
 
@@ -130,7 +128,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[1]),
     .tile_id   (3'd1),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[1]),
     .scan_out  (tile_scan_out[1])
   );
 
@@ -145,7 +143,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[2]),
     .tile_id   (3'd2),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[2]),
     .scan_out  (tile_scan_out[2])
   );
 
@@ -160,7 +158,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[3]),
     .tile_id   (3'd3),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[3]),
     .scan_out  (tile_scan_out[3])
   );
 
@@ -175,7 +173,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[4]),
     .tile_id   (3'd4),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[4]),
     .scan_out  (tile_scan_out[4])
   );
 
@@ -190,7 +188,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[5]),
     .tile_id   (3'd5),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[5]),
     .scan_out  (tile_scan_out[5])
   );
 
@@ -205,7 +203,7 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[6]),
     .tile_id   (3'd6),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[6]),
     .scan_out  (tile_scan_out[6])
   );
 
@@ -220,11 +218,21 @@ module lpm_cluster
     .cfg_rdata (cfg_rdata[7]),
     .tile_id   (3'd7),
     .scan_en   (scan_en),
-    .scan_in   (4'd0),
+    .scan_in   (tile_scan_in[7]),
     .scan_out  (tile_scan_out[7])
   );
 
-  // chains are stitched in layout
-  assign scan_out = '0;
+  // scan chain k through the four chains of tile k
+  // The entry register splits the way from the west-edge pin scan_in[k] to
+  // tile k, up to 800 um, into two cycles. The top's own registers are
+  // stitched in layout between the last tile chain and scan_out[k].
+  always_ff @(posedge clk) begin
+    scan_entry <= scan_in;
+  end
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_scan
+    assign tile_scan_in[tile] = {tile_scan_out[tile][2:0], scan_entry[tile]};
+    assign scan_out[tile]     = tile_scan_out[tile][3];
+  end
 
 endmodule

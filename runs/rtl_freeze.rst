@@ -28,3 +28,30 @@ Known RTL causes left open at the freeze, each with its report:
   requires. The flow's own timer reads these port-to-port paths at -23.8 ps
   setup and -40.8 ps hold at SS, and sign-off meets them
   (``runs/top_signoff.rst``).
+
+Changes after the freeze
+------------------------
+
+The first whole sign-off run of the routed top (``runs/top_signoff.rst``,
+run top_signoff_1) failed equiv and rtl on the tiles' scan inputs::
+
+    differs macros u_tile7/scan_in[0]
+    ...
+    differs macros u_tile0/scan_in[3]
+
+The RTL tied the 32 tile scan inputs low and layout stitched them, which
+the sign-off's list of inserted scan ports cannot describe, since it names
+top ports only. The RTL now joins the tile chains into the top chains
+(``scan_in[k]``, tile k's chains 0 to 3, ``scan_out[k]``), and layout
+inserts the top's own segment between the last tile chain and
+``scan_out[k]``. The placed top then read -9.9 ps on the unregistered
+way from ``scan_in[3]`` on the west edge to ``u_tile3/scan_in[0]``, some
+700 um east::
+
+    The worst path runs from scan_in[3] to u_tile3/scan_in[0], with slack -9.865.
+
+so an entry register (``scan_entry[k]``) now splits that way into two
+cycles. It samples ``scan_in[k]`` on both its data and its scan input, so
+it stays in the chain in both modes. The placed top's scan ports then read
++54.7 ps (``scan_in[3] -> scan_entry[3]``), and the bench runs pass
+unchanged (2,000 lookups per 1,000 clocks, latency 135).

@@ -281,8 +281,10 @@ set scan_total [llength [lsearch -all $masters SDFH*]]
 set plain [llength [lsearch -all -regexp $masters {^DFF}]]
 check [expr {$plain == 0}] "$plain flip-flops without scan"
 
-# The chains begin and end on edge registers, which stand in a strip edge_offset from
-# the core's west edge, so both ends must lie within twice that of the core edge.
+# Chain k passes its entry register and then tile k's chains in order, then
+# the top's cells. It ends on an edge register, which stands in a strip
+# edge_offset from the core's west edge, so the last cell must lie within twice
+# that of the core edge.
 set core_west [um [[$block getCoreArea] xMin]]
 set end_reach [expr {$core_west + 2 * $edge_offset}]
 set covered 0
@@ -295,34 +297,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [$port getNet]
     set length 0
     set end ""
-    set first ""
     set last ""
     set tile_chains {}
+    set top_before_tiles 0
     while {$net ne "NULL"} {
         set next [next_scan $net]
         if {[llength $next] != 1} { set end "fans out to [llength $next] scan inputs"; break }
         lassign [lindex $next 0] kind what tile_chain
         if {$kind eq "port"} { set end $what; break }
         if {$kind eq "tile"} {
+            if {[llength $tile_chains] == 0} { set top_before_tiles $length }
             lappend tile_chains "[$what getName]:$tile_chain"
             set net [[$what findITerm "scan_out\[$tile_chain\]"] getNet]
         } else {
             incr length
-            if {$first eq ""} { set first $what }
             set last $what
             set net [[$what findITerm QN] getNet]
         }
         if {$length + [llength $tile_chains] > $scan_total + $tile_count * $tile_scan_chains} { set end "loop"; break }
     }
     incr covered $length
-    set tile_names [lsort -unique [lmap entry $tile_chains { lindex [split $entry :] 0 }]]
-    set ends_x [lmap cell [list $first $last] {
-        expr {$cell eq "" ? 1e9 : [um [[$cell getBBox] xMin]]}
-    }]
-    set ok [expr {$end eq "scan_out\[$chain\]" && $length > 0 && [llength $tile_chains] == $tile_scan_chains
-        && [llength $tile_names] == 1 && [tcl::mathfunc::max {*}$ends_x] <= $end_reach}]
-    check $ok [format "scan chain %d: %d top cells and %d chains of %s, first and last cell at x %.1f and %.1f um (at most %.1f), ends at %s" \
-        $chain $length [llength $tile_chains] [join $tile_names ,] {*}$ends_x $end_reach $end]
+    set expected_tile_chains {}
+    for {set tile_chain 0} {$tile_chain < $tile_scan_chains} {incr tile_chain} {
+        lappend expected_tile_chains "u_tile$chain:$tile_chain"
+    }
+    set last_x [expr {$last eq "" ? 1e9 : [um [[$last getBBox] xMin]]}]
+    set ok [expr {$end eq "scan_out\[$chain\]" && $length > 1 && $top_before_tiles == 1
+        && $tile_chains eq $expected_tile_chains && $last_x <= $end_reach}]
+    check $ok [format "scan chain %d: %d top cells before and %d after the chains %s, last cell at x %.1f um (at most %.1f), ends at %s" \
+        $chain $top_before_tiles [expr {$length - $top_before_tiles}] [join $tile_chains ,] $last_x $end_reach $end]
 }
 check [expr {$covered == $scan_total}] "chains hold $covered of $scan_total scan cells"
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a flat gate-level netlist with output ports turned into plain wires,
-pins of some instances tied to constants and physical-only cells (fill, taps)
-removed."""
+"""Copy a flat gate-level netlist with output ports turned into plain wires and
+physical-only cells (fill, taps) removed."""
 
 import argparse
 import fnmatch
@@ -20,8 +19,6 @@ def main():
                         help="output port that becomes an internal wire")
     parser.add_argument("--drop-cells", action="append", default=[],
                         help="master pattern of cells without pins to remove")
-    parser.add_argument("--tie-pin", action="append", default=[],
-                        help="MASTER/PIN=CONSTANT, on every instance of MASTER")
     args = parser.parse_args()
 
     with open(args.netlist) as stream:
@@ -48,18 +45,6 @@ def main():
         body, count = pattern.subn(r"\1wire\2", body)
         if count != 1:
             sys.exit(f"error: no single output declaration of {port}")
-
-    for tie in args.tie_pin:
-        match = re.match(r"^([^/]+)/([^=]+)=(\S+)$", tie)
-        if not match:
-            sys.exit(f"error: --tie-pin {tie} is not MASTER/PIN=CONSTANT")
-        master, pin, constant = match.groups()
-        instance = re.compile(r"^(\s*%s\s+(?:\\\S+|\S+)\s*\([^;]*?)(\.%s\s*\()([^()]*)(\))"
-                              % (re.escape(master), re.escape(pin)), re.M | re.S)
-        body, count = instance.subn(lambda m: m.group(1) + m.group(2) + constant + m.group(4), body)
-        if count == 0:
-            sys.exit(f"error: no instance of {master} with a pin {pin}")
-        print(f"{pin} of {count} {master} instances tied to {constant}")
 
     kept = []
     removed = 0

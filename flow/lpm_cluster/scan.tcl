@@ -1,16 +1,42 @@
-# Top chain k runs from scan_in[k] through the first half of top segment k,
-# the four chains of tile k and the second half of segment k to scan_out[k].
-# The segments are strips of the band from south to north, the southern ones
-# for the bottom-row tiles. Each strip is cut into a lower and an upper half.
-# The lower half is walked from the west edge eastwards and the upper half
-# back westwards. Every chain begins and ends on the edge register nearest to
-# its scan pin, so that the scan ports meet the functional port budgets.
+# Top chain k runs from scan_in[k] through its entry register and the four
+# chains of tile k, which the netlist already joins, and then through top
+# segment k to scan_out[k]. The segments are strips of the band from south to
+# north, the southern ones for the bottom-row tiles. A strip is walked from its
+# east end back westwards, and every chain ends on the edge register nearest
+# to scan_out[k], so that the scan output meets the functional port budget.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The entry register of chain k samples scan_in[k] in both modes, so its scan
+# input joins its data input and it stays out of the segments.
+proc entry_register {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} { return $inst }
+            continue
+        }
+        set outputs [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }]
+        if {$depth > 0 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+            set found [entry_register [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+set entries {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set entry [entry_register [port_net $block "scan_in\[$chain\]"] 2]
+    if {$entry eq ""} { error "scan: scan_in\[$chain\] reaches no entry register" }
+    [$entry findITerm SI] connect [[$entry findITerm D] getNet]
+    lappend entries $entry
+}
 
 set cells {}
 set edge_cells {}
 foreach inst [scan_cells] {
+    if {$inst in $entries} continue
     lassign [cell_center $inst] x y
     set name [string map {\\ {}} [$inst getName]]
     set edge 0
@@ -24,7 +50,7 @@ foreach inst [scan_cells] {
     }
 }
 
-# the edge register nearest to each scan pin, taken out of the strips
+# the edge register nearest to each scan output, taken out of the strips
 proc nearest_edge_cell {port_name} {
     set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
     set best {}
@@ -39,7 +65,7 @@ proc nearest_edge_cell {port_name} {
 }
 set ends [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    dict set ends $chain [list [nearest_edge_cell "scan_in\[$chain\]"] [nearest_edge_cell "scan_out\[$chain\]"]]
+    dict set ends $chain [nearest_edge_cell "scan_out\[$chain\]"]
 }
 set cells [lsort -integer -index 1 [concat $cells $edge_cells]]
 
@@ -66,34 +92,21 @@ proc west_walk {cells} {
 }
 
 set total [llength $cells]
-set heads [dict create]
-set tails [dict create]
+set segments [dict create]
 set first 0
 set index 0
 foreach tile_name $tile_order {
     incr index
     set last [expr {$index * $total / [llength $tile_order]}]
-    set strip [lrange $cells $first [expr {$last - 1}]]
-    set middle [expr {[llength $strip] / 2}]
-    dict set heads $tile_name [west_walk [lrange $strip 0 [expr {$middle - 1}]]]
-    dict set tails $tile_name [lreverse [west_walk [lrange $strip $middle end]]]
+    dict set segments $tile_name [lreverse [west_walk [lrange $cells $first [expr {$last - 1}]]]]
     set first $last
-}
-
-# The tile scan inputs were tied off in the netlist. Each is taken off its
-# constant, and the constants left without loads are removed.
-proc scan_link {net iterm} {
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        $iterm disconnect
-        scan_remove_constant $old
-    }
-    $iterm connect $net
 }
 
 proc scan_walk {previous insts} {
     foreach inst $insts {
-        scan_link $previous [$inst findITerm SI]
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $previous
         set output [$inst findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
@@ -104,34 +117,29 @@ proc scan_walk {previous insts} {
     return $previous
 }
 
+# The netlist joins the last tile chain straight to scan_out[k]. That output
+# moves to a net of its own, which the segment then carries to the port.
+set last_tile_chain [expr {$tile_scan_chains - 1}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tile [$block findInst "u_tile$chain"]
-    lassign [dict get $ends $chain] first_cell last_cell
-    set head [linsert [dict get $heads "u_tile$chain"] 0 $first_cell]
-    set tail [concat [dict get $tails "u_tile$chain"] [list $last_cell]]
-
-    set previous [scan_walk [port_net $block "scan_in\[$chain\]"] $head]
-    for {set tile_chain 0} {$tile_chain < $tile_scan_chains} {incr tile_chain} {
-        scan_link $previous [$tile findITerm "scan_in\[$tile_chain\]"]
-        set output [$tile findITerm "scan_out\[$tile_chain\]"]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "u_tile${chain}_scan_out_$tile_chain"]
-            $output connect $previous
-        }
-    }
-    set previous [scan_walk $previous $tail]
+    set segment [concat [dict get $segments "u_tile$chain"] [list [dict get $ends $chain]]]
 
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set output [$tile findITerm "scan_out\[$last_tile_chain\]"]
     set old [$port getNet]
-    if {$old ne "NULL"} {
-        $port disconnect
-        scan_remove_constant $old
+    if {$old eq "NULL" || [$output getNet] ne $old} {
+        error "scan: scan_out\[$chain\] is not driven by u_tile$chain/scan_out\[$last_tile_chain\]"
     }
-    $port connect $previous
+    $port disconnect
+    $output disconnect
+    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    set tile_net [odb::dbNet_create $block "u_tile${chain}_scan_out_$last_tile_chain"]
+    $output connect $tile_net
 
-    set first_x [expr {[lindex [cell_center [lindex $head 0]] 0] / double($dbu)}]
-    set last_x [expr {[lindex [cell_center [lindex $tail end]] 0] / double($dbu)}]
-    puts [format "scan: chain %d holds %d + %d top cells around the %d chains of u_tile%d, ends at x %.1f and %.1f um" \
-        $chain [llength $head] [llength $tail] $tile_scan_chains $chain $first_x $last_x]
+    $port connect [scan_walk $tile_net $segment]
+
+    set first_x [expr {[lindex [cell_center [lindex $segment 0]] 0] / double($dbu)}]
+    set last_x [expr {[lindex [cell_center [lindex $segment end]] 0] / double($dbu)}]
+    puts [format "scan: chain %d runs through the %d chains of u_tile%d and %d top cells from x %.1f to %.1f um" \
+        $chain $tile_scan_chains $chain [llength $segment] $first_x $last_x]
 }
