@@ -4,9 +4,16 @@
 # path, so it reads them as missing hold by the derate on the clock latency
 # and pads them, which breaks their setup and delays the reset's paths into
 # the registers. The sign-off timing, which credits it, meets hold on them
-# unpadded. Their nets therefore get no port buffer and stay untouched for the
-# rest of the flow, and the registers on rst_n get a buffer of their own that
-# hold repair can pad.
+# with no more than the port buffers. These ports therefore get their port
+# buffers here, their nets stay untouched for the rest of the flow, and the
+# registers on rst_n get a buffer of their own that hold repair can pad.
+foreach port [get_ports $direct_ports] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port \
+        -net_name ${name}_buffered
+}
+
 set direct_inputs [get_ports $direct_ports -filter "direction == input"]
 
 proc is_register {inst} {
@@ -34,7 +41,8 @@ proc direct_gates {net depth} {
 }
 
 foreach port $direct_inputs {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set port_buffer_inst [[lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0] getInst]
+    set net [[$port_buffer_inst findITerm Y] getNet]
     set register_loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
@@ -55,4 +63,15 @@ foreach port $direct_inputs {
         }
     }
 }
-set_dont_touch [get_nets -of_objects [get_ports $direct_ports]]
+
+# the port buffers and the nets on both sides of them
+foreach port [get_ports $direct_ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        foreach buffer_pin [[$iterm getInst] getITerms] {
+            if {[$buffer_pin getNet] ne "NULL" && [[$buffer_pin getNet] getSigType] eq "SIGNAL"} {
+                set_dont_touch [get_nets [[$buffer_pin getNet] getName]]
+            }
+        }
+    }
+}
