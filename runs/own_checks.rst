@@ -164,3 +164,54 @@ Other checks of the target
 ``scripts/scan_chains.py`` takes only buffers and inverters of the plain
 kinds, so the scan shift of the top will fail until the repair keeps clock
 inverters off the chains or the tracer follows them.
+
+Run on the routed top
+---------------------
+
+``make -k signoff-own`` ran on the routed top of commit 5a8fabf (run
+top_route_3) and the routed tile, and every target passed (exit 0). Flat
+timing, one session for each mode and corner:
+
+====== ======= ============== ============= =====================================================
+Mode    Corner  Setup (ps)     Hold (ps)     Worst setup endpoint
+====== ======= ============== ============= =====================================================
+func    slow    +13.0          +18.1         ``u_hub.g_lane[2].u_crossbar.hub_out[5][106]``
+func    fast    +47.7          +7.2          ``key_ready``
+shift   slow    +699.8         +18.1         ``u_tile7/g_lane[1].u_lane.u_clock_gate.u_cell/SE``
+shift   fast    +943.7         +7.2          ``key_ready``
+====== ======= ============== ============= =====================================================
+
+The worst hold in every session is the top register
+``u_hub.g_lane[3].u_crossbar.hub_out[1][55]`` at its scan input. OpenSTA
+credits the common clock path of the ``rst_n`` to ``key_ready`` and
+``result_valid`` paths, as sign-off does, so they meet here (+47.7 ps
+setup at FF) while the flow's own timer reads them at -45.2 ps. The
+``scan_en`` tree meets the shift budget by 699.8 ps, where the clock tree
+netlist had missed by 658 ps.
+
+=========================== =========================================================
+Check                        Result
+=========================== =========================================================
+``slvt-share``               tile 0.00%, top 14.33% (13,092 of 91,381 cells)
+``floorplan-final-tile``     0 failures
+``floorplan-final-top``      0 failures; each chain has its entry register, then
+                             tile k's chains 0 to 3, then 1,930 or 1,931 top cells,
+                             the last at x 9.1 to 10.1 um
+``check-withdrawn``          70 files, 0 findings
+``sim-xcheck``,              2 and 6 runs passed
+``sim-random-start``
+``scan-tile``                4 chains of 1,068 or 1,069 flip-flops
+``scan-top``                 8 chains of 6,206 or 6,207 flip-flops, pattern seen after
+                             as many shifts
+=========================== =========================================================
+
+``make equiv-top`` on the same routed netlist proved it equal to the RTL in
+45 s, with the tiles' scan inputs compared as they stand.
+
+The chain rule of ``scripts/check_floorplan_top.tcl`` (entry register, then
+the tile's chains in order, then the top's cells) failed on the floorplan
+database, where the chains are not yet stitched::
+
+    FAIL: scan chain 0: 0 top cells before and 0 after the chains , last cell at x 1000000000.0 um (at most 14.7), ends at fans out to 0 scan inputs
+    FAIL: chains hold 0 of 15454 scan cells
+    check_floorplan_top: 9 failures

@@ -35,3 +35,8 @@ top_tree_3,2026-12-24,17a1f72+tree,lpm_cluster,final,-15.9,-45.5,-58.7,,0,13143.
 top_signoff_1,2026-12-24,2a405fa+pd,lpm_cluster,signoff,3.0,,8.2,0,0,13494.3,90726,run not ended at record time; slack 36 of 36 and drc and lvs passed; equiv and rtl fail on 32 stitched tile scan inputs; mutants 25 of 30; electrical port_buffers on the four reset-path ports
 top_mutants_2,2026-12-24,dcf0c83,lpm_cluster,mutants,,,,,,,,mutants-only run after the config case grew: 27 of 30 caught (bar 26); survivors change only the placement cycle or an ended walk's pointer
 top_signoff_2,2026-12-24,9ecf641,lpm_cluster,signoff,,,,,,,,partial run of routing and timing groups stopped at 02:55 before reporting; equiv refused the tile scan pins under [[inserted]]
+top_place_14,2026-12-24,5a8fabf,lpm_cluster,place,0.0,0.0,19.9,,,12107.0,80900,tile chains joined in the RTL with an entry register; port buffers on rst_n key_ready result_valid; worst +11.9 on rst_n to result_valid[1] with ideal clocks; scan ports +54.7
+top_cts_2,2026-12-24,5a8fabf,lpm_cluster,cts,-50.2,-146.7,-28.9,,,12297.3,82651,insertion mean 507.8 ps at SS spread 11.7; only the three buffered reset paths miss
+top_grt_2,2026-12-24,5a8fabf,lpm_cluster,grt,-266.1,-1081.8,-39.0,0,,13408.9,91369,after the closing incremental route one cfg_data[15] branch ran 365 ps of wire through 1961 gcell edges over the adjusted capacity near x 484 um y 96 to 117 um (none out of tracks); repair before it had left -59.7 on the reset paths
+top_route_3,2026-12-24,5a8fabf,lpm_cluster,route,-45.2,-132.2,-27.0,0,0,13409.5,91381,detailed route clean; flow's own timing misses only rst_n to key_ready and result_valid; next path +12.9; cfg_data branch met once routed
+tile_signoff_5,2026-12-24,5a8fabf,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF PASS: 28 checks passed incl. record; rerun because the cluster RTL (read by the tile's bench) changed; tile DEF and netlist identical to tile_signoff_4

@@ -117,3 +117,22 @@ The remaining three mutant survivors (a double error that still updates the
 best match, which the error code hides, and two stuck valid bits that only
 feed the lane's clock-gate enable) change no output that the bench could
 see.
+
+Fifth run
+---------
+
+The tile's bench is the cluster testbench, so the top's RTL is among the
+tile's inputs, and the change that joins the tiles' scan chains in the top's
+RTL asked for a new run. The tile was rebuilt from synthesis; its netlist
+and DEF came out byte for byte as before (only the GDS header differs).
+The fifth run (run tile_signoff_5, commit 5a8fabf) passed, and its figures
+matched the recorded ones::
+
+    PASS  slack        36 of 36 items passed, 54 s
+    PASS  gatesim      24 of 24 items passed, 469 s
+    PASS  mutants      2 of 2 items passed, 501 s
+    PASS  ir           2 of 2 items passed, 507 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The whole run took 8.5 minutes at six jobs.
