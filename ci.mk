@@ -37,8 +37,10 @@ ci-flow: kit
 
 # constraints and taps on each placed level
 
+# the top's sign-off configuration times the tile at the typical corner too
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(BUILD)/$(TILE)/3_place.def -j $(CI_CORES)
+	$(MAKE) --no-print-directory views-tile-typical
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def -j $(CI_CORES)
 
 ci-checks: ci-flow
