@@ -28,6 +28,15 @@ detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 64
 check_antennas
 run_hook route
 
+# Case analysis holds scan_en in the functional mode, where the slews of its tree
+# go unchecked, and sign-off found its scan enables at 420 ps against 320. They
+# are repaired on the extracted wires against the shift mode's constraints.
+read_sdc constraints/$level.shift.sdc
+set_propagated_clock [all_clocks]
+run_hook route_shift
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
 # Fill goes in once the wires stand, so that repairs on the routed top still find room.
 filler_placement $fill_cells
 check_placement

@@ -7,11 +7,14 @@
 # with no more than the port buffers. These ports therefore get their port
 # buffers here, their nets stay untouched for the rest of the flow, and the
 # registers on rst_n get a buffer of their own that hold repair can pad.
+# The buffers' names carry no brackets, because a bus index in an instance name
+# was read as a bus bit and left its nets without parasitics in sign-off.
 foreach port [get_ports $direct_ports] {
     set name [get_full_name $port]
+    set stem [string map {[ _ ] {}} $name]
     set net [[$block findBTerm $name] getNet]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port \
-        -net_name ${name}_buffered
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${stem}_port \
+        -net_name ${stem}_buffered
 }
 
 set direct_inputs [get_ports $direct_ports -filter "direction == input"]
@@ -50,8 +53,9 @@ foreach port $direct_inputs {
         }
     }
     if {[llength $register_loads]} {
+        set stem [string map {[ _ ] {}} [get_full_name $port]]
         insert_buffer -load_pins $register_loads -buffer_cell $port_buffer \
-            -buffer_name [get_full_name $port]_register -net_name [get_full_name $port]_register
+            -buffer_name ${stem}_register -net_name ${stem}_register
     }
     set gates [direct_gates $net 4]
     puts "direct paths: [get_full_name $port] reaches the ports through [llength $gates] gates"
