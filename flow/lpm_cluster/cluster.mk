@@ -73,7 +73,8 @@ $(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_DIR)/3_place.odb $(CLUSTER_SETUP) $(CLUSTER_
 	$(MAKE) --no-print-directory cluster-picture STAGE=4_cts
 
 # global route with repair on its wires, judged before the detailed route
-$(CLUSTER_DIR)/5_1_grt.odb: $(CLUSTER_DIR)/4_cts.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/$(TOP)/global_route.tcl
+$(CLUSTER_DIR)/5_1_grt.odb: $(CLUSTER_DIR)/4_cts.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/$(TOP)/global_route.tcl \
+    flow/$(TOP)/edge_clock.tcl
 	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/5_1_grt.log flow/$(TOP)/global_route.tcl
 
 $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/5_1_grt.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/$(TOP)/detail_route.tcl

@@ -31,10 +31,14 @@ run_hook route
 # Case analysis holds scan_en in the functional mode, where the slews of its tree
 # go unchecked, and sign-off found its scan enables at 420 ps against 320. They
 # are repaired on the extracted wires against the shift mode's constraints.
+# Reading an SDC keeps the case analysis of the one before, so it is lifted and
+# set again by hand.
 read_sdc constraints/$level.shift.sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 run_hook route_shift
 read_sdc constraints/$level.func.sdc
+set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Fill goes in once the wires stand, so that repairs on the routed top still find room.

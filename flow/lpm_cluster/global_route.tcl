@@ -11,6 +11,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_gr
 estimate_parasitics -global_routing
 report_clock_figures 5_1_grt_tree
 run_hook global_route
+run_level_step edge_clock
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal

@@ -87,6 +87,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 55
 set clock_max_skew 30
+set edge_clock_buffer BUFx4_ASAP7_75t_L
 
 # timing repair after the tree
 # The flow's timer reads the paths from rst_n to key_ready and result_valid as
