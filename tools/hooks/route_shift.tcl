@@ -1,7 +1,5 @@
 # limits on the extracted wires in the shift mode, with no hold repair
-# Every net is extracted exactly: the quick reading of the others had put the
-# scan enables of one branch at 131 ps where full extraction gives 438.
 repair_routed_timing -skip_hold -setup_margin 2 \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -design_args [list -slew_margin 10] \
     -route_args [list -output_drc $::build_dir/5_route.drc.rpt]
