@@ -40,3 +40,7 @@ top_cts_2,2026-12-24,5a8fabf,lpm_cluster,cts,-50.2,-146.7,-28.9,,,12297.3,82651,
 top_grt_2,2026-12-24,5a8fabf,lpm_cluster,grt,-266.1,-1081.8,-39.0,0,,13408.9,91369,after the closing incremental route one cfg_data[15] branch ran 365 ps of wire through 1961 gcell edges over the adjusted capacity near x 484 um y 96 to 117 um (none out of tracks); repair before it had left -59.7 on the reset paths
 top_route_3,2026-12-24,5a8fabf,lpm_cluster,route,-45.2,-132.2,-27.0,0,0,13409.5,91381,detailed route clean; flow's own timing misses only rst_n to key_ready and result_valid; next path +12.9; cfg_data branch met once routed
 tile_signoff_5,2026-12-24,5a8fabf,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF PASS: 28 checks passed incl. record; rerun because the cluster RTL (read by the tile's bench) changed; tile DEF and netlist identical to tile_signoff_4
+top_signoff_3,2026-12-24,5a8fabf,lpm_cluster,signoff,20.6,,6.6,0,0,13409.0,91381,SIGNOFF FAIL: 24 passed; power ir parasitics (port buffers named with a bus index) clocks (edge registers 42.4 ps early against 35.5) electrical (30 scan enables at 420 ps against 320) record (no row yet)
+top_route_3b,2026-12-24,4f5c087,lpm_cluster,route,-45.2,-132.2,-27.0,0,0,13409.5,91381,port buffers renamed; shift-mode repair after routing found nothing because the shift SDC kept scan_en's case analysis
+top_grt_3,2026-12-24,cca9788,lpm_cluster,grt,-109.2,-1266.8,-39.1,0,,13246.1,90503,one BUFx4 ahead of each of the nine leaf buffers of the edge registers
+top_route_4,2026-12-24,cca9788,lpm_cluster,route,-50.9,-149.4,-32.8,0,0,13247.6,90528,shift-mode repair buffered the 30 scan enables; edge registers -18.3 ps against the mean at SS and -11.1 at FF in the flow's extraction; next path +3.5

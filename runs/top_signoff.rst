@@ -130,3 +130,76 @@ The entry was taken back to the top's scan ports, and the stitched tile
 scan inputs stay in ``signoff/pending``. The run was stopped at 02:55,
 still extracting, before any other check reported, so routing, power, IR
 drop, clocks, the SDC checks and the record remain unjudged at the top.
+
+Third run
+---------
+
+The fixes for the first run's failures went in before it (commits 4cabc76
+and 5a8fabf): the RTL joins the tiles' scan chains and layout inserts the
+top's segment after them, and ``rst_n``, ``key_ready`` and
+``result_valid`` get port buffers. The tile's own run was repeated first
+(run tile_signoff_5, PASS). The third whole run of the top (run
+top_signoff_3, layout of run top_route_3) took 153 minutes at eight jobs
+and ended::
+
+    SIGNOFF FAIL lpm_cluster (not signed off): 24 passed; failed: power, ir, parasitics, clocks, electrical, record
+
+Equiv, rtl, routing (first judged here), drc, lvs, slack (36 of 36), sdc,
+constrained, exceptions, levels, goals and mutants passed. The worst
+setup is +20.6 ps at SS (``scan_in[3]`` into ``scan_entry[3]``), the reset
+paths read +21.6 ps setup at SS and +20.3 ps hold at FF with their port
+buffers, and the worst hold is +6.6 ps at FF on a crossbar scan input.
+
+The failures had three causes.
+
+Port buffers named with a bus index. The port buffers were named
+``result_valid[0]_port4`` and ``result_valid[1]_port3``. The sign-off's
+reader took the bracket for a bus bit, so four nets kept no parasitics and
+power and IR drop could not run::
+
+    fail SS: 4 of 95302 loaded nets have no or partial parasitics (unrouted or open?): result_valid[0], result_valid[1], ...
+    error run: the parasitics do not fit the layout (instance result_valid\[0\]_port4:Y not found)
+
+The flow names them ``result_valid_0_port`` and so on (commit 4f5c087).
+
+Slews on the scan_en tree. Thirty scan enables and tree buffer inputs in
+the crossbar lanes 1 and 2 were over the 320 ps limit in both modes::
+
+    fail slew/func/SS: 30 pins over; worst u_hub.g_lane[1].u_crossbar.hub_in[5][77]$_DFF_P_/SE 0.4199 ns (at most 0.32)
+
+One branch, a ``BUFx2`` driving nine enables over 140 um, read 131 ps on
+the global routes and 438 ps with the routed extraction. The functional
+mode holds ``scan_en`` by case analysis, and the flow's repairs after
+routing ran in that mode, so they never saw these nets. The routed stage
+now repairs limits once more against the shift mode's constraints. The
+first try of it found nothing, because reading the shift SDC kept the
+functional case analysis on ``scan_en``; with that lifted by hand it found
+the same 30 pins and buffered them (commit cca9788).
+
+Port skew. The edge registers beside the west-edge clock pin were clocked
+too early::
+
+    fail port_skew/func/SS/clk: 0.042426 ns (at most 0.03545), u_key_edge.word_data[65]$_DFF_P_/CLK at 0.4461, mean 0.4885; 260 of 266 port registers over
+
+The tree builder and the global route's estimate had them level with the
+other registers (510.5 ps against a mean of 507.8 ps at SS). The flow's own
+extraction of the routed top put them 39.1 ps early at SS and 23.2 ps at
+FF. Each of the nine leaf buffers that clock edge registers now gets one
+``BUFx4`` ahead of it, after the tree repair on the global routes
+(commit cca9788). On the next routed top the flow's extraction reads:
+
+================================== ============ ============
+Edge registers against the mean     SS           FF
+================================== ============ ============
+before (run top_route_3)            -39.1 ps     -23.2 ps
+after (run top_route_4)             -18.3 ps     -11.1 ps
+================================== ============ ============
+
+The flow's worst setup outside the reset paths went from +12.9 to +3.5 ps
+(``u_tile6`` into the hub's lane 3 input registers).
+
+Record. A first run at a level has nothing to compare with::
+
+    error run: runs/signoff.csv has no row for lpm_cluster: run once with --record, and commit it
+
+The next run is made with ``--record``.
