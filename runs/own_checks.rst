@@ -215,3 +215,22 @@ database, where the chains are not yet stitched::
     FAIL: scan chain 0: 0 top cells before and 0 after the chains , last cell at x 1000000000.0 um (at most 14.7), ends at fans out to 0 scan inputs
     FAIL: chains hold 0 of 15454 scan cells
     check_floorplan_top: 9 failures
+
+The same targets ran again on the routed top of run top_route_4 (commit
+cca9788, edge registers' clock delayed, scan enables repaired), and every
+one passed (exit 0):
+
+====== ======= ============== ============= =====================================================
+Mode    Corner  Setup (ps)     Hold (ps)     Worst setup endpoint
+====== ======= ============== ============= =====================================================
+func    slow    +3.1           +10.0         ``u_hub.g_lane[3].u_crossbar.hub_in[6][6]``
+func    fast    +47.7          +5.5          ``key_ready``
+shift   slow    +616.2         +10.0         ``u_tile7/g_lane[1].u_lane.u_clock_gate.u_cell/SE``
+shift   fast    +943.7         +5.5          ``key_ready``
+====== ======= ============== ============= =====================================================
+
+The worst hold is now ``scan_in[1]`` into ``scan_entry[1]``. The SLVT share
+of the top is 11.13% (10,078 of 90,528 cells), the floorplan checks of both
+levels and the withdrawn-shape check found nothing, ``scan-top`` saw the
+pattern on all 8 chains, and ``make equiv-top`` proved the routed netlist
+equal to the RTL in 37 s.
