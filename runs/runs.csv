@@ -44,3 +44,4 @@ top_signoff_3,2026-12-24,5a8fabf,lpm_cluster,signoff,20.6,,6.6,0,0,13409.0,91381
 top_route_3b,2026-12-24,4f5c087,lpm_cluster,route,-45.2,-132.2,-27.0,0,0,13409.5,91381,port buffers renamed; shift-mode repair after routing found nothing because the shift SDC kept scan_en's case analysis
 top_grt_3,2026-12-24,cca9788,lpm_cluster,grt,-109.2,-1266.8,-39.1,0,,13246.1,90503,one BUFx4 ahead of each of the nine leaf buffers of the edge registers
 top_route_4,2026-12-24,cca9788,lpm_cluster,route,-50.9,-149.4,-32.8,0,0,13247.6,90528,shift-mode repair buffered the 30 scan enables; edge registers -18.3 ps against the mean at SS and -11.1 at FF in the flow's extraction; next path +3.5
+top_signoff_4,2026-12-24,4ab21f4,lpm_cluster,signoff,-5.2,,9.8,0,0,13248.0,90528,SIGNOFF FAIL: 27 passed; slack (-5.2 ps at SS on u_tile6/ctx_out[395] into hub lane 3) and ir (4.70% VDD and 4.69% VSS in u_tile2 against 2%); power 399.7 mW; clocks electrical parasitics power record now pass

@@ -203,3 +203,28 @@ Record. A first run at a level has nothing to compare with::
     error run: runs/signoff.csv has no row for lpm_cluster: run once with --record, and commit it
 
 The next run is made with ``--record``.
+
+Fourth run
+----------
+
+The fourth whole run (run top_signoff_4, commit 4ab21f4, layout of run
+top_route_4) was made with ``--record`` and took 153 minutes at twelve
+jobs. It ended::
+
+    SIGNOFF FAIL lpm_cluster (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clocks, electrical, parasitics and power now pass, with equiv, rtl,
+routing, drc, lvs, mutants, gatesim, levels and the SDC checks. Power is
+399.7 mW, each tile counting the 41.56 mW of its own run, and the figures
+are written to ``runs/signoff.csv``. Two checks fail::
+
+    fail setup/func/SS: -0.005203 ns (at least 0), u_tile6/ctx_out[395] to u_hub.g_lane[3].u_crossbar.hub_in[6][59]$_DFF_P_/D; 2 of 34796 endpoints miss, by 0.007907 ns in all
+    fail drop/VDD: 4.7029 % (at most 2), 32.9 mV at u_tile2 (554.31, 50.037)
+    fail drop/VSS: 4.6866 % (at most 2), 32.8 mV at u_tile2 (554.31, 49.653)
+
+The setup miss starts at a tile output that drives 36 fF into an
+``INVx1_ASAP7_75t_R`` (177 ps); the flow's own extraction read this path at
++3.5 ps and flat timing at +3.1 ps, so both are some 8 ps more hopeful than
+sign-off here. A larger first stage would close it. The IR drop is the
+top's first judgement; its peak lies inside ``u_tile2`` and has not been
+diagnosed. Both are listed in ``signoff/pending``. Worst hold is +9.8 ps.
