@@ -19,41 +19,45 @@ there; `runs/runs.csv` has every run and `runs/*.rst` the records.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_4) | **not signed off**: the whole run stopped before its verdict; equiv, rtl and electrical fail, routing, power and IR unjudged (top_signoff_1) |
-| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_4) | +3.0 ps (top_signoff_1) |
-| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_4) | +8.2 ps at FF (top_signoff_1) |
-| Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_2) | +936.6 ps setup (top_signoff_1) |
-| Key input 320 ps, result output 285 ps | met at the top | tile budgets 532 ps | met in sign-off slack (top_signoff_1); flow timer -23.8 ps on the reset gates, listed |
-| Static IR drop | 1.0% tile, 2.0% top | 0.59% (tile_signoff_4) | not judged yet |
-| SLVT share | <= 25% of cells | 0.00% | 11.50% (`scripts/slvt_share.py` on the routed netlists) |
-| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_4) | pass (top_signoff_1) |
+| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5) | **FAIL**: 27 checks pass, slack and IR drop fail (top_signoff_4) |
+| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_5) | **-5.2 ps**, 2 endpoints (top_signoff_4) |
+| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_5) | +9.8 ps (top_signoff_4) |
+| Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | met (top_signoff_4); flat +616.2 ps at SS |
+| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met; clocks check passes (top_signoff_4) |
+| Static IR drop | 1.0% tile, 2.0% top | 0.59% (tile_signoff_5) | **4.70%** VDD, 4.69% VSS, inside `u_tile2` (top_signoff_4) |
+| Power at the workload | (figure) | 41.6 mW | 399.7 mW (top_signoff_4) |
+| SLVT share | <= 25% of cells | 0.00% | 11.13% (`make slvt-share`, top_route_4) |
+| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_5) | pass (top_signoff_4) |
+| Flat timing across the hierarchy | >= 0 | | +3.1 ps setup SS, +5.5 ps hold FF (`make flat-timing`, top_route_4) |
 | One level of the walk | <= 8 cycles | 8 cycles (bench `workload`) | |
 | Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`) | |
 | Idle lookup latency | (figure) | 135 cycles (bench `workload`) | |
 | Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 70 files (`make check-withdrawn`) | |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (tile_signoff_4) | 27 of 30 (top_mutants_2; top_signoff_1 read 25 before the config case grew) |
-| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,431 synthesized, 90,726 placed |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (tile_signoff_5) | pass (top_signoff_4) |
+| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,272 synthesized, 90,528 placed |
 
-The bench figures come from the sign-off command's bench check at commit
-2a405fa (tile_signoff_4), where the tile was signed off on its routed
-layout. The top's figures come from its routed layout at commit e277ba2
-and the partial whole run recorded in `runs/top_signoff.rst`; the open
-items are listed in `signoff/pending`. The RTL is frozen at commit
-12a55bf (see `runs/rtl_freeze.rst`).
+The tile's figures come from its whole run at commit 5a8fabf
+(tile_signoff_5) and the top's from its fourth whole run at commit 4ab21f4
+(top_signoff_4), on the layout of run top_route_4; `runs/top_signoff.rst`
+and `runs/tile_signoff.rst` hold the report lines. The RTL is frozen at
+commit 12a55bf, with one later change asked for by sign-off (the tiles'
+scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
 
 ## Open items
 
-- The top is not signed off. Its one whole run ended without a verdict, and
-  a second, partial run was stopped before it reported, so routing, power,
-  IR drop, clocks and the SDC checks are unjudged there
-  (`runs/top_signoff.rst`). Every known miss is in `signoff/pending`.
-- The flow's own timer reads the top's reset gates at -23.8 ps setup and
-  -40.8 ps hold, which sign-off meets; a shallower top clock tree was tried
-  three times and not adopted (`runs/top_clock_tree.rst`).
-- Flat timing across the hierarchy has not been rerun on the final top.
-- `make ci` has been run piece by piece, not end to end from a clean clone,
-  and with mutants at both levels and the top routed it takes longer than
-  30 minutes. `make signoff` has not been run whole.
+- The top is not signed off. Its last whole run fails setup by 5.2 ps at
+  SS on two paths from `u_tile6` into the hub's lane 3 inputs, whose first
+  stage is an `INVx1` on a 36 fF wire that the flow's extraction reads
+  8 ps more hopefully than sign-off, and IR drop at 4.70% against 2%, with
+  its peak inside `u_tile2`, not yet diagnosed. Both are in
+  `signoff/pending`.
+- The flow's own timer reads the reset's port-to-port paths to `key_ready`
+  and `result_valid` at -50.9 ps setup and -32.8 ps hold, because it gives
+  them no common-clock credit; sign-off and flat timing meet them (listed as
+  `flow.lpm_cluster.*`).
+- `make ci` was run end to end from a clean clone with an empty HOME in
+  about 36 minutes (a fix for the tile's typical view went in after it);
+  `make signoff` has been run in its parts, not in one call.
 
 ## Using it
 
