@@ -53,24 +53,29 @@ proc cell_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Join scan cells in order from a net, and return the net of the last one's output.
+proc scan_walk {previous insts} {
+    foreach inst $insts {
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+            $output connect $previous
+        }
+    }
+    return $previous
+}
+
 # Join each ordered list of scan cells into a chain from scan_in[k] to scan_out[k].
 # The constant that drove scan_out[k] before stitching is left without a load and removed.
 proc scan_stitch {chains} {
     set block [ord::get_db_block]
     set index 0
     foreach chain $chains {
-        set previous [port_net $block "scan_in\[$index\]"]
-        foreach inst $chain {
-            set input [$inst findITerm SI]
-            if {[$input getNet] ne "NULL"} { $input disconnect }
-            $input connect $previous
-            set output [$inst findITerm QN]
-            set previous [$output getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-                $output connect $previous
-            }
-        }
+        set previous [scan_walk [port_net $block "scan_in\[$index\]"] $chain]
         set output [$block findBTerm "scan_out\[$index\]"]
         set old [$output getNet]
         if {$old ne "NULL"} {

@@ -45,9 +45,7 @@ proc report_clock_branches {stage} {
         } elseif {[string match ICG* $master]} {
             dict set gates $name [clock_sinks [[$inst findITerm GCLK] getNet]]
         } elseif {[regexp $::sequential_masters $master]} {
-            foreach pattern $::edge_patterns {
-                if {[string match $pattern [string map {\\ {}} $name]]} { lappend edge_pins $name/CLK }
-            }
+            if {[is_edge_name $name]} { lappend edge_pins $name/CLK }
         }
     }
     set gated [concat {*}[dict values $gates]]

@@ -5,13 +5,9 @@
 set block [ord::get_db_block]
 set leaf_inputs {}
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    set edge 0
-    foreach pattern $edge_patterns {
-        if {[string match $pattern $name]} { set edge 1 }
-    }
+    set name [$inst getName]
     set clock [$inst findITerm CLK]
-    if {!$edge || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {![is_edge_name $name] || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     foreach iterm [[$clock getNet] getITerms] {
         if {![$iterm isOutputSignal]} continue
         set leaf [$iterm getInst]

@@ -38,12 +38,7 @@ set edge_cells {}
 foreach inst [scan_cells] {
     if {$inst in $entries} continue
     lassign [cell_center $inst] x y
-    set name [string map {\\ {}} [$inst getName]]
-    set edge 0
-    foreach pattern $edge_patterns {
-        if {[string match $pattern $name]} { set edge 1 }
-    }
-    if {$edge} {
+    if {[is_edge_name [$inst getName]]} {
         lappend edge_cells [list $x $y $inst]
     } else {
         lappend cells [list $x $y $inst]
@@ -100,21 +95,6 @@ foreach tile_name $tile_order {
     set last [expr {$index * $total / [llength $tile_order]}]
     dict set segments $tile_name [lreverse [west_walk [lrange $cells $first [expr {$last - 1}]]]]
     set first $last
-}
-
-proc scan_walk {previous insts} {
-    foreach inst $insts {
-        set input [$inst findITerm SI]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-            $output connect $previous
-        }
-    }
-    return $previous
 }
 
 # The netlist joins the last tile chain straight to scan_out[k]. That output

@@ -26,6 +26,12 @@ set lanes 4
 set lane_pattern {u_hub.g_lane\[%d\].*}
 set hub_patterns {u_hub.*}
 set edge_patterns {u_key_edge.* u_result_edge.*}
+proc is_edge_name {name} {
+    foreach pattern $::edge_patterns {
+        if {[string match $pattern [string map {\\ {}} $name]]} { return 1 }
+    }
+    return 0
+}
 set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC)}
 set hub_density 0.35
 set edge_density 0.40
