@@ -22,16 +22,16 @@ there; `runs/runs.csv` has every run and `runs/*.rst` the records.
 | Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5) | **FAIL**: 27 checks pass, slack and IR drop fail (top_signoff_4) |
 | Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_5) | **-5.2 ps**, 2 endpoints (top_signoff_4) |
 | Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_5) | +9.8 ps (top_signoff_4) |
-| Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | met (top_signoff_4); flat +616.2 ps at SS |
-| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met; clocks check passes (top_signoff_4) |
+| Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | +917.7 ps setup at SS (top_signoff_4); flat +616.2 ps |
+| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met; port skew 21.8 ps against 35.5 (top_signoff_4) |
 | Static IR drop | 1.0% tile, 2.0% top | 0.59% (tile_signoff_5) | **4.70%** VDD, 4.69% VSS, inside `u_tile2` (top_signoff_4) |
 | Power at the workload | (figure) | 41.6 mW | 399.7 mW (top_signoff_4) |
 | SLVT share | <= 25% of cells | 0.00% | 11.13% (`make slvt-share`, top_route_4) |
 | DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_5) | pass (top_signoff_4) |
 | Flat timing across the hierarchy | >= 0 | | +3.1 ps setup SS, +5.5 ps hold FF (`make flat-timing`, top_route_4) |
-| One level of the walk | <= 8 cycles | 8 cycles (bench `workload`) | |
-| Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`) | |
-| Idle lookup latency | (figure) | 135 cycles (bench `workload`) | |
+| One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, tile_signoff_5 and top_signoff_4) | |
+| Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, tile_signoff_5 and top_signoff_4) | |
+| Idle lookup latency | (figure) | 135 cycles (bench `workload`, tile_signoff_5 and top_signoff_4) | |
 | Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 70 files (`make check-withdrawn`) | |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (tile_signoff_5) | pass (top_signoff_4) |
 | Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,272 synthesized, 90,528 placed |
