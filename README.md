@@ -55,9 +55,11 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   and `result_valid` at -50.9 ps setup and -32.8 ps hold, because it gives
   them no common-clock credit; sign-off and flat timing meet them (listed as
   `flow.lpm_cluster.*`).
-- `make ci` was run end to end from a clean clone with an empty HOME in
-  about 36 minutes (a fix for the tile's typical view went in after it);
-  `make signoff` has been run in its parts, not in one call.
+- `make ci` passes end to end through `.ci/run` from a clean clone with an
+  empty HOME at commit 2ec9ad5, in 26 minutes on the build machine. Its
+  routed top DEF is byte for byte that of run top_route_4, and its tile DEF
+  that of tile_signoff_5. `make signoff` has been run in its parts, not in
+  one call.
 
 ## Using it
 
