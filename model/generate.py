@@ -64,10 +64,15 @@ so no tag is reused within 4,096 requests. Payload words carry tag 0.
 A lookup taken before a node write may read the old or the new node. The
 expected results cover every order of the lookup's node reads against the
 node writes that follow it, up to the next fence, reset, or frame or mask
-write of its lane.
+write of its lane. Each accepted miss or hit must be the plain match of the
+table as it stood at some point of that window (the reference current when
+the lookup is taken, or one recorded before its barrier); an answer that
+mixes two layouts, from a node or result value written again without a fence
+while a lookup can still reach it, stops the generator with a ModelError.
 """
 
 import argparse
+import bisect
 import os
 import random
 import sys
@@ -76,7 +81,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.lpm_model import (  # noqa: E402
-    CODE_CONFIG, CODE_ERROR, CONFIG_TABLE, DATA_MASK, ERROR_NO_ADMIT,
+    CODE_CONFIG, CODE_ERROR, CODE_HIT, CODE_MISS, CONFIG_TABLE, DATA_MASK, ERROR_NO_ADMIT,
     LANES, LAST_LEVEL, OP_LOG_CAPTURE, OP_LOG_CLEAR, OP_LOG_READ, TABLES,
     EccLog, Image, ModelError, Prefix, TrieNode, beat_hex, compile_lane, decode,
     fence_beat, find_node, frame_order, frame_write_beat, internal_bit, key_word, level_of,
@@ -324,6 +329,7 @@ class Evaluator:
         self.epoch = 0
         self.last_fence = -1
         self.references = {}
+        self.later_references = {}
         self.low = None
         self.lookups = 0
         self.alternatives = 0
@@ -346,6 +352,48 @@ class Evaluator:
                 limit[op.data["lane"]] = count
             result[i] = list(limit)
         return result
+
+    def windows(self, ops):
+        """For every op, the op index of the next barrier of each lane: a fence
+        or reset, or a frame or mask write of that lane (len(ops) when none)."""
+        limit = [len(ops)] * LANES
+        result = [None] * len(ops)
+        for i in range(len(ops) - 1, -1, -1):
+            op = ops[i]
+            if op.kind in ("fence", "reset"):
+                limit = [i] * LANES
+            elif op.kind in ("frame", "mask"):
+                limit[op.data["lane"]] = i
+            result[i] = list(limit)
+        return result
+
+    def check_window(self, lane, table, key, results, index, stop):
+        """Every miss or hit that a lookup may return must be the plain longest
+        match of its table as it stood at some point of the lookup's window: the
+        reference current when it was taken, or one recorded after it and before
+        its barrier. An answer that mixes two layouts (a result value or node
+        reused while the lookup could still follow an old pointer to it) is
+        neither, and means the case lacks a fence."""
+        current = self.references.get((lane, table))
+        if current is None:
+            return
+        tables = [current]
+        indexes, lists = self.later_references.get((lane, table), ((), ()))
+        first = bisect.bisect_right(indexes, index)
+        last = bisect.bisect_left(indexes, stop)
+        tables.extend(lists[first:last])
+        allowed = None
+        for result in sorted({(r.code, r.value) for r in results}):
+            if result[0] not in (CODE_MISS, CODE_HIT):
+                continue
+            if allowed is None:
+                allowed = {reference_lookup(prefixes, key) for prefixes in tables}
+            if result not in allowed:
+                raise ModelError(
+                    f"table {table} key {key:016x} (lane {lane}) may return code {result[0]} value "
+                    f"{result[1]:#x}, which is not the plain match of the table at any point between "
+                    f"the lookup and its barrier (those give {sorted(allowed)}): a node or result "
+                    f"value is written again while a lookup may still reach it, without a fence")
 
     def versions(self, address, start, stop):
         options = []
@@ -387,7 +435,7 @@ class Evaluator:
             results.add(walk(read, lane, order, table, key))
         return results
 
-    def lookup(self, index, op, limits):
+    def lookup(self, index, op, limits, stops):
         table, key, tag = op.data["table"], op.data["key"], op.data["tag"]
         self.lookups += 1
         admitting = [lane for lane in range(LANES) if table < TABLES and self.masks[lane] >> table & 1]
@@ -397,6 +445,8 @@ class Evaluator:
         per_lane = {}
         for lane in admitting:
             per_lane[lane] = self.outcomes(lane, table, key, self.writes, limits[lane])
+        for lane in admitting:
+            self.check_window(lane, table, key, per_lane[lane], index, stops[lane])
         first = per_lane[admitting[0]]
         if len(admitting) > 1:
             for lane in admitting[1:]:
@@ -449,10 +499,17 @@ class Evaluator:
         for beats, ops in self.case.phases:
             words = []
             limits = self.barriers(ops, self.writes)
+            stops = self.windows(ops)
+            self.later_references = {}
+            for i, op in enumerate(ops):
+                if op.kind == "reference":
+                    indexes, lists = self.later_references.setdefault((op.data["lane"], op.data["table"]), ([], []))
+                    indexes.append(i)
+                    lists.append(op.data["prefixes"])
             for i, op in enumerate(ops):
                 d = op.data
                 if op.kind == "lookup":
-                    words.append(self.lookup(i, op, limits[i]))
+                    words.append(self.lookup(i, op, limits[i], stops[i]))
                 elif op.kind == "node":
                     self.writes += 1
                 elif op.kind == "frame":
@@ -609,23 +666,43 @@ def case_one_lane():
     return case
 
 
+UNADMITTED_TABLES = (13, 14)
+
+
 def case_schedule():
     case = Case("schedule", 17, "Ring orders that differ by lane, so new keys enter at tiles 0, 3, 5 "
-                "and 6, with tables split over the lanes and 2,000 balanced lookups.")
+                "and 6, with tables split over the lanes and tables 13 and 14 admitted by none: "
+                "2,000 lookups balanced over the lanes and 222 (one in ten) of the unadmitted "
+                "tables mixed in, at full rate.")
     rng = case.rng
     orders = []
     for first in (0, 3, 5, 6):
         rest = [t for t in range(8) if t != first]
         rng.shuffle(rest)
         orders.append([first] + rest)
-    admitted = split_tables()
+    admitted = split_tables(tables=[t for t in range(TABLES) if t not in UNADMITTED_TABLES])
     tables = {}
     for lane, lane_tables in admitted.items():
         base = base_prefixes(rng, medium=8, deep=3)
         for table in lane_tables:
             tables[table] = derive_table(rng, base, default=(table % 2 == 0))
     case.configure(orders, admitted, tables)
-    balanced_traffic(case, admitted, tables, 500)
+
+    # Each group gives every lane one lookup. Two unadmitted words join every
+    # 4.5 groups on average, a tenth of the words, and the group's words are
+    # shuffled so that they share beats with admitted ones. Groups stay whole
+    # beats, so the port is offered two words a cycle throughout.
+    requests = []
+    for group in range(500):
+        words = []
+        for lane in sorted(admitted):
+            table = rng.choice(admitted[lane])
+            words.append((table, make_key(rng, tables[table])))
+        if (group + 1) * 2 // 9 > group * 2 // 9:
+            words.extend((rng.choice(UNADMITTED_TABLES), rng.getrandbits(64)) for _ in range(2))
+        rng.shuffle(words)
+        requests.extend(words)
+    case.lookups(requests)
     return case
 
 

@@ -11,7 +11,7 @@ from model import generate  # noqa: E402
 from model.lpm_model import (  # noqa: E402
     CODE_ERROR, CODE_HIT, CODE_MISS, DATA_MASK, DATA_POSITION, ERROR_MISROUTE,
     ERROR_UNCORRECTABLE, EVENT_CORRECTED, EVENT_MISROUTE, EVENT_UNCORRECTABLE,
-    CapacityError, EccLog, FrameError, Image, Prefix, TrieNode, check_entry, compile_lane,
+    CapacityError, EccLog, FrameError, Image, ModelError, Prefix, TrieNode, check_entry, compile_lane,
     decode, encode, find_node, frame_order, image_walk, plant_double, plant_single,
     reference_lookup, ring_entry, ring_frame, syndrome_of_flips)
 
@@ -315,6 +315,44 @@ class Generator(unittest.TestCase):
         words = generate.Evaluator(case).run()[0]
         self.assertEqual(sorted(w & 0x7FFF for w in words[0]), [10, 11])
         self.assertEqual([w & 0x7FFF for w in words[1]], [11])
+
+    def reuse_case(self, fence):
+        """Move the root's result block of table 0 to a new address, then reuse
+        the old address for a new prefix in another node, with lookups of the
+        moved prefix in flight. A fence between the move and the reuse when
+        fence is set."""
+        case = generate.Case("reuse", 2, "")
+        moved = Prefix(0x5, 3, 10)
+        deep = Prefix(0xABCDE, 20, 20)
+        case.configure([generate.REFERENCE_RING] * 4, {0: [0]}, {0: [moved, deep]})
+        layout = case.layouts[0]
+        key = 0x5 << 61 | 0x123456789
+        case.lookups([(0, key), (0, deep.bits << 44)])
+        old_base, _ = case.relocate(0, 0, moved.bits, moved.length, layout.allocate_results(1))
+        case.lookups([(0, key), (0, key ^ 1)])
+        if fence:
+            case.fence()
+        reuse = Prefix(deep.bits >> 13, 7, 30)
+        self.assertEqual(case.trie_node(0, 0, reuse.bits, reuse.length)[2].internal, 0)
+        case.relocate(0, 0, reuse.bits, reuse.length, old_base, reuse)
+        case.lookups([(0, key), (0, reuse.bits << 57 ^ 1 << 50)])
+        case.fence()
+        return case, key
+
+    def test_result_reuse_without_fence_rejected(self):
+        case, key = self.reuse_case(fence=False)
+        with self.assertRaises(ModelError) as raised:
+            generate.Evaluator(case).run()
+        message = str(raised.exception)
+        self.assertIn("table 0", message)
+        self.assertIn(f"{key:016x}", message)
+        self.assertIn("value 0x1e", message)
+
+    def test_result_reuse_with_fence_accepted(self):
+        case, key = self.reuse_case(fence=True)
+        words = generate.Evaluator(case).run()[0]
+        lookups = [w for w in words if w[0] >> 27 & 3 != 3]
+        self.assertEqual([[w & 0x7FFF for w in word] for word in lookups], [[10], [20], [10], [10], [10], [30]])
 
     def test_committed_cases_are_current(self):
         root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
