@@ -119,11 +119,17 @@ and run records that cover each fix.
      - serious
      - A fence returns a word when every earlier lookup has retired.
        Software fences between unlinking and reuse.
-     - testbench run ``config``
+     - the generator's window check, which rejects any accepted answer that
+       is not the table's plain match at some point of the lookup's window;
+       ``model/test_model.py``, ``test_result_reuse_without_fence_rejected``
+       and ``test_result_reuse_with_fence_accepted``; testbench run
+       ``config`` (fenced result reuse under traffic)
    * - C2
      - Unadmitted lookups held response entries for a lookup time, so 10%
        of them cut throughput to about 312 per 1,000 clocks.
      - serious
      - An unadmitted lookup is placed like a lookup and costs one ring
        position and no response entry.
-     - testbench run ``config``
+     - testbench run ``schedule``: tables 13 and 14 admitted by no lane, one
+       word in ten names them, and the rate must stay within 844 to 2,000
+       (1,678 measured, 2,000 without them)

@@ -236,8 +236,14 @@ condition, and the cluster must not fall below it on such traffic.
 Throughput figures cover lookup traffic alone. Configuration operations
 stall the stream as listed in section Configuration. A lookup of a table
 that no lane admits is placed like a lookup and holds one ring position for
-one lookup time, so a share of such keys takes the same share of the
-lookup slots (review case C2).
+one lookup time and no response entry (review case C2). It is not spread
+over the lanes: it joins the first lane in lane order with a non-zero mask
+and room, and reaches a later lane only while that lane's queue is full. It
+therefore counts against the first open lane's half a lookup a clock, and
+with split tables balanced over the lanes such keys take more than their
+share. The testbench run ``schedule``, with one word in ten naming a table
+that no lane admits, measures 1,678 results per 1,000 clocks (2,000 without
+those words), above the floor.
 
 The testbench's sustained run (``workload``) keeps both key words valid with
 traffic balanced over the lanes and prints ``FIGURE lanes``, ``FIGURE
