@@ -26,11 +26,12 @@ repair_antennas
 detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 1
 detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 64
 check_antennas
-run_hook route
 
 # Case analysis holds scan_en in the functional mode, where the slews of its tree
 # go unchecked, and sign-off found its scan enables at 420 ps against 320. They
-# are repaired on the extracted wires against the shift mode's constraints.
+# are repaired on the extracted wires against the shift mode's constraints,
+# ahead of the functional repair. That repair comes last because slew buffers
+# put in for shift went onto crossbar paths and cost them 90 ps in func.
 # Reading an SDC keeps the case analysis of the one before, so it is lifted and
 # set again by hand.
 read_sdc constraints/$level.shift.sdc
@@ -40,6 +41,8 @@ run_hook route_shift
 read_sdc constraints/$level.func.sdc
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+run_hook route
 
 # Fill goes in once the wires stand, so that repairs on the routed top still find room.
 filler_placement $fill_cells

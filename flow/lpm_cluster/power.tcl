@@ -19,10 +19,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_
 # upper grid over the whole L, M7 north-south over tiles and band
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_strap_pitch / 2 - 0.544}] \
     -pitch $m7_strap_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$m8_strap_pitch / 2 - 1.6}] \
-    -pitch $m8_strap_pitch -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$m9_strap_pitch / 2 - 1.6}] \
-    -pitch $m9_strap_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width $upper_strap_width \
+    -spacing [expr {$m8_strap_pitch / 2 - $upper_strap_width}] -pitch $m8_strap_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width $upper_strap_width \
+    -spacing [expr {$m9_strap_pitch / 2 - $upper_strap_width}] -pitch $m9_strap_pitch -offset 4.0
 
 # The default via arrays above M6 break the kit's cut spacing, so V6 and V8
 # get wider cut pitches.

@@ -25,7 +25,9 @@ set tap_distance 25
 set lanes 4
 set lane_pattern {u_hub.g_lane\[%d\].*}
 set hub_patterns {u_hub.*}
-set edge_patterns {u_key_edge.* u_result_edge.*}
+# The scan entry registers are port registers too. Left to the placer, one
+# sat 250 ps of repeaters from its scan_in pin.
+set edge_patterns {u_key_edge.* u_result_edge.* scan_entry*}
 proc is_edge_name {name} {
     foreach pattern $::edge_patterns {
         if {[string match $pattern [string map {\\ {}} $name]]} { return 1 }
@@ -49,8 +51,14 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set m5_strap_pitch 10.8
 set m6_strap_pitch 21.6
 set m7_strap_pitch 10.8
-set m8_strap_pitch 21.6
-set m9_strap_pitch 21.6
+# M8 and M9 carry the bumps' current across the tiles, which draw about
+# 3 W/mm2. At a strap of each net every 21.6 um the top's drop was 4.7%, most
+# of it along these straps, so they stand every 5.4 um, and a bump's pad
+# covers three straps of its net. Straps of 1.6 um keep the 1.0 um spacing
+# of wide metal and stay under the 1.805 um width that asks for two cuts.
+set upper_strap_width 1.6
+set m8_strap_pitch 5.4
+set m9_strap_pitch 5.4
 
 # routing
 set signal_layers M2-M7
@@ -100,8 +108,15 @@ set edge_clock_buffer BUFx4_ASAP7_75t_L
 # missing once the tree is built, and repair that went by them stopped with
 # crossbar paths open.
 set hold_margin 8
-set setup_margin 5
+set setup_margin 10
 set repair_close_reachable 1
+
+# repair on the routed wires
+# Sign-off read two tile-to-hub paths (a 36 fF wire behind an INVx1) 8 ps
+# slower than the flow's extraction did, so repair on the routed wires, and
+# before it on the global routes, keeps 10 ps of setup in hand.
+set route_setup_margin 10
+set route_hold_margin 3
 
 # fill, in the three thresholds that the cells use
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -55,5 +55,9 @@ set bank_tap_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 8
 set setup_margin 5
 
+# repair on the routed wires
+set route_setup_margin 2
+set route_hold_margin 3
+
 # fill, in both thresholds that the cells use
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
