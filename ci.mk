@@ -44,7 +44,17 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def -j $(CI_CORES)
 
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-top check-withdrawn
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-top check-withdrawn check-power-sources
+
+# the top's feed points in its sign-off configuration, from the floorplan's M9 straps
+
+.PHONY: power-sources check-power-sources
+
+power-sources: $(CLUSTER_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/power_sources.py $(CLUSTER_DIR)/2_floorplan.def signoff/$(TOP).toml
+
+check-power-sources: $(CLUSTER_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/power_sources.py --check $(CLUSTER_DIR)/2_floorplan.def signoff/$(TOP).toml
 
 # the last netlist of the flow at each level against the RTL
 
