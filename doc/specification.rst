@@ -573,14 +573,20 @@ Level         Signal routing    Power
 tile          M2 to M6          straps on M5 and M6 at 5.4 um, supply pins
                                 on M6
 top           M2 to M7          straps on M5 and M6 in the band, M7 over
-                                tiles and band, M8 and M9 over the L, supply
-                                pins on M9
+                                tiles and band at 10.8 um, M8 and M9 over
+                                the L at 5.4 um, supply pins on M9
 ============ ================= ============================================
 
 M1 is used inside cells at both levels. The top's M6 straps stay inside the
 band so that none crosses the channel where the upper northwest tiles'
 ports climb from M5 to M7. The top's M7 straps cross the tiles' M6 supply
 pins and connect to them through vias.
+
+The supplies enter through an area array of 16 um bumps, 43.2 um apart on
+each rail, with the VSS array offset by half a pitch both ways. The tiles
+draw about 3 W/mm2, and the top's M9 and M8 are thin, so each net has a
+1.6 um strap every 5.4 um on both layers and a bump's pad covers three of
+its net's straps.
 
 Static IR drop is limited to 3% of each rail in all. The drops of the two
 levels add, so the budget is split: 1.0% within a tile and 2.0% at the top.
