@@ -45,3 +45,8 @@ top_route_3b,2026-12-24,4f5c087,lpm_cluster,route,-45.2,-132.2,-27.0,0,0,13409.5
 top_grt_3,2026-12-24,cca9788,lpm_cluster,grt,-109.2,-1266.8,-39.1,0,,13246.1,90503,one BUFx4 ahead of each of the nine leaf buffers of the edge registers
 top_route_4,2026-12-24,cca9788,lpm_cluster,route,-50.9,-149.4,-32.8,0,0,13247.6,90528,shift-mode repair buffered the 30 scan enables; edge registers -18.3 ps against the mean at SS and -11.1 at FF in the flow's extraction; next path +3.5
 top_signoff_4,2026-12-24,4ab21f4,lpm_cluster,signoff,-5.2,,9.8,0,0,13248.0,90528,SIGNOFF FAIL: 27 passed; slack (-5.2 ps at SS on u_tile6/ctx_out[395] into hub lane 3) and ir (4.70% VDD and 4.69% VSS in u_tile2 against 2%); power 399.7 mW; clocks electrical parasitics power record now pass
+top_grt_5,2026-12-24,8925d4f+grid,lpm_cluster,grt,-83.7,-894.3,-40.7,0,,13617.0,94502,M8 and M9 every 5.4 um a net; setup margins 10 ps after the tree and on global routes
+top_route_5,2026-12-24,8925d4f+grid,lpm_cluster,route,-87.2,-278.0,-33.3,0,0,13619.8,94549,routed repair with 10 ps in hand closed func to -2.8 ps; the shift-mode slew repair after it put BUFx2 slew buffers on crossbar paths (-87.2 ps into u_tile3)
+top_grt_6,2026-12-24,a3d520d,lpm_cluster,grt,-100.5,-1110.6,-41.9,0,,13464.3,91609,scan entry registers in the west-edge strip
+top_route_6,2026-12-24,a3d520d,lpm_cluster,route,-52.3,-154.5,-35.0,0,0,13465.4,91633,shift repair first and functional repair last; reset paths only below zero; next path +12.9
+tile_signoff_6,2026-12-24,97fb15a,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF PASS: 28 checks passed incl. record; tile rebuilt on a new build machine (DEF identical to tile_signoff_5)

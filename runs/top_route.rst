@@ -194,3 +194,52 @@ Not checked here
 
 The static drop of the grid, the clock-pin slew at TT and flat timing of
 the tiles inside the top are left to the sign-off run.
+
+Fifth and sixth routes
+----------------------
+
+The fourth whole sign-off run failed setup by 5.2 ps on two paths from
+``u_tile6`` into the hub, which the flow's extraction read at +3.5 ps, and
+IR drop at 4.70% against 2%. Three changes went into the next layout:
+
+- M8 and M9 straps every 5.4 um a net instead of 21.6 um (1.6 um wide,
+  1.1 um apart). The tiles draw about 3 W/mm2 (41.6 mW on 0.0132 mm2), and
+  a bump fed some 8 mA along single 1.6 um straps. The feed points are now
+  written from the floorplan's straps by ``make power-sources``, on every
+  strap of the net under each 16 um pad.
+- Setup margins of 10 ps in repair after the tree, on the global routes and
+  on the routed wires (``route_setup_margin``), where they were 5 and 2.
+- The scan entry registers joined the west-edge strip.
+
+Run top_route_5 (first two changes, shift repair still last) came out at
+-87.2 ps in the functional mode. The shift-mode slew repair, with its 10%
+slew margin, had put ``BUFx2`` slew buffers onto crossbar nets that the
+functional repair had just closed::
+
+    load_slew42346/Y (BUFx2_ASAP7_75t_L)   38.41 fF  255.25 ps  100.22 ps
+    load_slew53686/Y (BUFx2_ASAP7_75t_R)   14.55 fF  120.59 ps  126.23 ps
+    ...  -87.22   slack (VIOLATED)   hub_out[3][107] of lane 1 to u_tile3
+
+The scan entry register of chain 2 had also been placed 250 ps of
+repeaters away from ``scan_in[2]`` (-2.8 ps). In run top_route_6 the shift
+repair runs first and the functional repair last, and the scan entry
+registers are in the edge strip.
+
+======================================== ================ ================
+Figure (flow's own extraction, SS)        top_route_5      top_route_6
+======================================== ================ ================
+setup worst slack, reset paths            -52.3 ps         -52.3 ps
+setup worst slack, other paths            -87.2 ps         +12.9 ps
+hold worst slack (reset paths)            -33.3 ps         -35.0 ps
+cells                                     94,549           91,633
+cell area                                 13,619.8 um2     13,465.4 um2
+router violations                         0                0
+======================================== ================ ================
+
+After the reset paths, which the flow's timer reads without common-clock
+credit, the worst functional path of top_route_6 is
+``hub_in[5][3]`` of lane 0 into ``u_merge.result_data[0]`` at +12.9 ps,
+and the tile-to-hub paths start at +18.7 ps. The layout is proved equal to
+the RTL (``make equiv-top``, 72 s), and ``make floorplan-final-top``
+passes with M8 and M9 straps on both nets. The whole chain from the
+floorplan to the GDS took about 20 minutes on 8 threads.
