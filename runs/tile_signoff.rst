@@ -136,3 +136,20 @@ matched the recorded ones::
     SIGNOFF PASS lpm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The whole run took 8.5 minutes at six jobs.
+
+Sixth run
+---------
+
+The tile was rebuilt on a new build machine, with the routed repair's
+margins moved into the level's settings at their old values (2 ps setup,
+3 ps hold). Its DEF came out byte for byte as before. The top's sign-off
+reads the tile's GDS, so the tile was signed off again on it (run
+tile_signoff_6, commit 97fb15a)::
+
+    PASS  bench        15 of 15 items passed, 630 s
+    PASS  ir           2 of 2 items passed, 682 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The bench now includes the ``schedule`` run with unadmitted keys. The whole
+run took 13 minutes at six jobs, beside the top's flow.
