@@ -242,8 +242,8 @@ and room, and reaches a later lane only while that lane's queue is full. It
 therefore counts against the first open lane's half a lookup a clock, and
 with split tables balanced over the lanes such keys take more than their
 share. The testbench run ``schedule``, with one word in ten naming a table
-that no lane admits, measures 1,678 results per 1,000 clocks (2,000 without
-those words), above the floor.
+that no lane admits, measures 1,678 results per 1,000 clocks in run tile_signoff_6 (2,000
+without those words), above the floor.
 
 The testbench's sustained run (``workload``) keeps both key words valid with
 traffic balanced over the lanes and prints ``FIGURE lanes``, ``FIGURE
