@@ -19,7 +19,7 @@ there; `runs/runs.csv` has every run and `runs/*.rst` the records.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5) | **FAIL**: 27 checks pass, slack and IR drop fail (top_signoff_4) |
+| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5, again in tile_signoff_6) | **FAIL**: 27 checks pass, slack and IR drop fail (top_signoff_4) |
 | Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_5) | **-5.2 ps**, 2 endpoints (top_signoff_4) |
 | Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_5) | +9.8 ps (top_signoff_4) |
 | Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | +917.7 ps setup at SS (top_signoff_4); flat +616.2 ps |
@@ -45,21 +45,30 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
 
 ## Open items
 
-- The top is not signed off. Its last whole run fails setup by 5.2 ps at
-  SS on two paths from `u_tile6` into the hub's lane 3 inputs, whose first
-  stage is an `INVx1` on a 36 fF wire that the flow's extraction reads
-  8 ps more hopefully than sign-off, and IR drop at 4.70% against 2%, with
-  its peak inside `u_tile2`, not yet diagnosed. Both are in
-  `signoff/pending`.
+- The top is not yet signed off on its current layout. Its fourth whole
+  run (top_signoff_4, above) failed setup by 5.2 ps on two tile-to-hub
+  paths and IR drop at 4.70% against 2%. The layout of run top_route_6
+  (commit a3d520d) answers both: M8 and M9 straps every 5.4 um a net in
+  place of 21.6 um, with the bump feed points written from the floorplan's
+  straps (`make power-sources`), and 10 ps of setup kept in hand by the
+  repairs. In the flow's own timing its worst path after the reset paths is
+  +12.9 ps (+3.5 ps in top_route_4). Its whole sign-off run (top_signoff_5,
+  commit 97fb15a) was still running when this README was written, with 20
+  checks passed so far (drc, lvs, grid, equiv, rtl, gatesim, mutants and
+  bench among them) and none failed. The table above still gives
+  top_signoff_4's figures for the top.
 - The flow's own timer reads the reset's port-to-port paths to `key_ready`
-  and `result_valid` at -50.9 ps setup and -32.8 ps hold, because it gives
-  them no common-clock credit; sign-off and flat timing meet them (listed as
-  `flow.lpm_cluster.*`).
-- `make ci` passes end to end through `.ci/run` from a clean clone with an
-  empty HOME at commit 2ec9ad5, in 26 minutes on the build machine. Its
-  routed top DEF is byte for byte that of run top_route_4, and its tile DEF
-  that of tile_signoff_5. `make signoff` has been run in its parts, not in
-  one call.
+  and `result_valid` at -52.3 ps setup and -35.0 ps hold (top_route_6),
+  because it gives them no common-clock credit; sign-off and flat timing
+  meet them (listed as `flow.lpm_cluster.*`).
+- A key of a table that no lane admits joins the first lane with a
+  non-zero mask and room, not the least loaded one. With one word in ten
+  naming such a table on split tables, the bench's `schedule` run reads
+  1,678 results per 1,000 clocks (tile_signoff_6): above the 844 floor,
+  below L/2.
+- `make ci` passed end to end through `.ci/run` from a clean clone with an
+  empty HOME at commit 2ec9ad5, in 26 minutes. It has not been run on the
+  commits since. `make signoff` has been run in its parts, not in one call.
 
 ## Using it
 
