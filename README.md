@@ -53,7 +53,7 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   straps (`make power-sources`), and 10 ps of setup kept in hand by the
   repairs. In the flow's own timing its worst path after the reset paths is
   +12.9 ps (+3.5 ps in top_route_4). Its whole sign-off run (top_signoff_5,
-  commit 97fb15a) was still running when this README was written, with 20
+  commit 97fb15a) was still running when this README was written, with 15
   checks passed so far (drc, lvs, grid, equiv, rtl, gatesim, mutants and
   bench among them) and none failed. The table above still gives
   top_signoff_4's figures for the top.
