@@ -228,3 +228,45 @@ The setup miss starts at a tile output that drives 36 fF into an
 sign-off here. A larger first stage would close it. The IR drop is the
 top's first judgement; its peak lies inside ``u_tile2`` and has not been
 diagnosed. Both are listed in ``signoff/pending``. Worst hold is +9.8 ps.
+
+Fifth run
+---------
+
+The fifth whole run (run top_signoff_5, commit 97fb15a, layout of run
+top_route_6) was made with ``--record`` at twelve jobs. The layout has
+M8 and M9 straps every 5.4 um a net, feed points on every strap under each
+bump (``make power-sources``), 10 ps of setup in hand in the repairs, and
+the functional repair after the shift-mode one (``runs/top_route.rst``).
+
+Setup now passes at every corner, with the tile-to-hub path that failed
+before now the worst, at +20.5 ps::
+
+    func  SS  setup +20.5 ps  hold +17.8 ps   u_tile2 to u_hub.g_lane[0].u_crossbar.hub_in[2][79]
+    func  TT  setup +39.3 ps  hold +10.3 ps
+    func  FF  setup +48.2 ps  hold  +3.9 ps
+    shift SS  setup +918.6 ps
+
+IR drop still fails, though it fell by a third::
+
+    FAIL  ir           0 of 2 items passed, 11564 s
+        fail drop/VDD: 3.0577 % (at most 2), 21.4 mV at clkbuf_leaf_132_clk (387.072, 179.01)
+        fail drop/VSS: 2.7587 % (at most 2), 19.3 mV at clkbuf_leaf_170_clk (430.434, 152.82)
+
+========================== ================== ==================
+Worst drop                  top_signoff_4      top_signoff_5
+========================== ================== ==================
+VDD                         4.70% (u_tile2)    3.06% (hub band)
+VSS                         4.69% (u_tile2)    2.76% (hub band)
+VDD at the tiles' pins      32.9 mV            13.8 to 16.2 mV
+========================== ================== ==================
+
+The peak has moved from the tiles to clock leaf buffers in the hub band,
+where the cell rails are fed by M5 straps every 10.8 um and M6 straps every
+21.6 um. The tiles' pins still read 2.0 to 2.3%. Neither part has been
+analysed further, and both drops are listed in ``signoff/pending``. The
+next step is to read ``ir/VDD.current.csv`` by layer, to see how much of
+the drop lies in M7 and its vias and how much in the band's lower straps.
+
+Passed so far, in this order: lock, size, structure, design, bench,
+coverage, equiv, rtl, gatesim, mutants, crossings, placement, lvs, grid,
+drc, macros, power, electrical, parasitics, slack and corners.
