@@ -19,12 +19,12 @@ there; `runs/runs.csv` has every run and `runs/*.rst` the records.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5, again in tile_signoff_6) | **FAIL**: 27 checks pass, slack and IR drop fail (top_signoff_4) |
-| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_5) | **-5.2 ps**, 2 endpoints (top_signoff_4) |
-| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_5) | +9.8 ps (top_signoff_4) |
-| Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | +917.7 ps setup at SS (top_signoff_4); flat +616.2 ps |
+| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5, again in tile_signoff_6) | **not signed off**: setup and all other checks judged so far pass, IR drop fails (top_signoff_5) |
+| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_5) | +20.5 ps (top_signoff_5) |
+| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_5) | +3.9 ps at FF, +17.8 ps at SS (top_signoff_5) |
+| Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | +918.6 ps setup at SS (top_signoff_5) |
 | Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met; port skew 21.8 ps against 35.5 (top_signoff_4) |
-| Static IR drop | 1.0% tile, 2.0% top | 0.59% (tile_signoff_5) | **4.70%** VDD, 4.69% VSS, inside `u_tile2` (top_signoff_4) |
+| Static IR drop | 1.0% tile, 2.0% top | 0.59% (tile_signoff_5) | **3.06%** VDD, 2.76% VSS, in the hub band (top_signoff_5; 4.70% in top_signoff_4) |
 | Power at the workload | (figure) | 41.6 mW | 399.7 mW (top_signoff_4) |
 | SLVT share | <= 25% of cells | 0.00% | 11.13% (`make slvt-share`, top_route_4) |
 | DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_5) | pass (top_signoff_4) |
@@ -45,18 +45,17 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
 
 ## Open items
 
-- The top is not yet signed off on its current layout. Its fourth whole
-  run (top_signoff_4, above) failed setup by 5.2 ps on two tile-to-hub
-  paths and IR drop at 4.70% against 2%. The layout of run top_route_6
-  (commit a3d520d) answers both: M8 and M9 straps every 5.4 um a net in
-  place of 21.6 um, with the bump feed points written from the floorplan's
-  straps (`make power-sources`), and 10 ps of setup kept in hand by the
-  repairs. In the flow's own timing its worst path after the reset paths is
-  +12.9 ps (+3.5 ps in top_route_4). Its whole sign-off run (top_signoff_5,
-  commit 97fb15a) was still running when this README was written, with 15
-  checks passed so far (drc, lvs, grid, equiv, rtl, gatesim, mutants and
-  bench among them) and none failed. The table above still gives
-  top_signoff_4's figures for the top.
+- The top is not signed off. Its fifth whole run (top_signoff_5, commit
+  97fb15a, layout of run top_route_6) passes setup at +20.5 ps and every
+  check it judged except IR drop: 3.06% on VDD and 2.76% on VSS against
+  2%. The grid's M8 and M9 straps, now every 5.4 um a net, took the drop
+  from 4.70%, and its peak moved from inside `u_tile2` to clock leaf
+  buffers in the hub band. The band's M5 and M6 straps and the tiles' feed
+  below M8 are not yet analysed. Both drops are in `signoff/pending`. The
+  run's last checks (clocks, the SDC checks, routing, levels, goals and
+  record) had not reported when this README was written; power, port skew
+  and flat timing in the table are still those of top_signoff_4 and
+  top_route_4.
 - The flow's own timer reads the reset's port-to-port paths to `key_ready`
   and `result_valid` at -52.3 ps setup and -35.0 ps hold (top_route_6),
   because it gives them no common-clock credit; sign-off and flat timing
