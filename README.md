@@ -27,7 +27,7 @@ there; `runs/runs.csv` has every run and `runs/*.rst` the records.
 | Static IR drop | 1.0% tile, 2.0% top | 0.59% (tile_signoff_5) | **3.06%** VDD, 2.76% VSS, in the hub band (top_signoff_5; 4.70% in top_signoff_4) |
 | Power at the workload | (figure) | 41.6 mW | 399.7 mW (top_signoff_4) |
 | SLVT share | <= 25% of cells | 0.00% | 11.13% (`make slvt-share`, top_route_4) |
-| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_5) | pass (top_signoff_4) |
+| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_5) | pass (top_signoff_5) |
 | Flat timing across the hierarchy | >= 0 | | +3.1 ps setup SS, +5.5 ps hold FF (`make flat-timing`, top_route_4) |
 | One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, tile_signoff_5 and top_signoff_4) | |
 | Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, tile_signoff_5 and top_signoff_4) | |
