@@ -269,4 +269,6 @@ the drop lies in M7 and its vias and how much in the band's lower straps.
 
 Passed so far, in this order: lock, size, structure, design, bench,
 coverage, equiv, rtl, gatesim, mutants, crossings, placement, lvs, grid,
-drc, macros, power, electrical, parasitics, slack and corners.
+drc, macros, power, electrical, parasitics, slack, corners, exceptions,
+clocks, constrained and sdc. Routing, levels, goals and record had not
+reported at the end of the session, so the run has no verdict here.

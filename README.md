@@ -52,8 +52,8 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   from 4.70%, and its peak moved from inside `u_tile2` to clock leaf
   buffers in the hub band. The band's M5 and M6 straps and the tiles' feed
   below M8 are not yet analysed. Both drops are in `signoff/pending`. The
-  run's last checks (clocks, the SDC checks, routing, levels, goals and
-  record) had not reported when this README was written; power, port skew
+  run's clocks and SDC checks pass as well; routing, levels, goals and
+  record had not reported when this README was written; power, port skew
   and flat timing in the table are still those of top_signoff_4 and
   top_route_4.
 - The flow's own timer reads the reset's port-to-port paths to `key_ready`
