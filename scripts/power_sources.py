@@ -91,7 +91,7 @@ def points(die, straps, x_start, y_start):
     return found
 
 
-def power_block(def_path, die, straps):
+def power_block(die, straps):
     vdd = points(die, straps["VDD"], FIRST[0], FIRST[1])
     vss = points(die, straps["VSS"], FIRST[0] + PITCH / 2, FIRST[1] + PITCH / 2)
     lines = [
@@ -123,7 +123,7 @@ def main():
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file)
-    block, vdd_count, vss_count = power_block(args.def_file, die, straps)
+    block, vdd_count, vss_count = power_block(die, straps)
     lines = open(args.config).read().splitlines(keepends=True)
     starts = [i for i, line in enumerate(lines) if line.strip() == "[power]"]
     if len(starts) != 1:
