@@ -67,7 +67,9 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   below L/2.
 - `make ci` passed end to end through `.ci/run` from a clean clone with an
   empty HOME at commit 2ec9ad5, in 26 minutes. It has not been run on the
-  commits since. `make signoff` has been run in its parts, not in one call.
+  commits since, which change the top's grid, repair order and margins and
+  add the feed-point check (`make check-power-sources`, run by hand on the
+  current floorplan: it passes). `make signoff` has been run in its parts, not in one call.
 
 ## Using it
 
