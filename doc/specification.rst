@@ -572,15 +572,20 @@ Level         Signal routing    Power
 ============ ================= ============================================
 tile          M2 to M6          straps on M5 and M6 at 5.4 um, supply pins
                                 on M6
-top           M2 to M7          straps on M5 and M6 in the band, M7 over
-                                tiles and band at 10.8 um, M8 and M9 over
-                                the L at 5.4 um, supply pins on M9
+top           M2 to M7          straps on M5 at 5.4 um and M6 at 10.8 um
+                                in the band, M7 pairs over tiles and band
+                                at 10.8 um, M8 and M9 over the L at
+                                5.4 um, supply pins on M9
 ============ ================= ============================================
 
 M1 is used inside cells at both levels. The top's M6 straps stay inside the
 band so that none crosses the channel where the upper northwest tiles'
 ports climb from M5 to M7. The top's M7 straps cross the tiles' M6 supply
-pins and connect to them through vias.
+pins and connect to them through vias. They stand in pairs of 0.544 um
+straps, VDD and VSS 0.3 um apart, placed so that a pair passes within
+0.7 um of each tile's centre, where the current of a hardened tile is
+drawn in the sign-off's IR analysis. The M8-M9 vias are arrays of at most
+six by six cuts.
 
 The supplies enter through an area array of 16 um bumps, 43.2 um apart on
 each rail, with the VSS array offset by half a pitch both ways. The tiles

@@ -50,3 +50,6 @@ top_route_5,2026-12-24,8925d4f+grid,lpm_cluster,route,-87.2,-278.0,-33.3,0,0,136
 top_grt_6,2026-12-24,a3d520d,lpm_cluster,grt,-100.5,-1110.6,-41.9,0,,13464.3,91609,scan entry registers in the west-edge strip
 top_route_6,2026-12-24,a3d520d,lpm_cluster,route,-52.3,-154.5,-35.0,0,0,13465.4,91633,shift repair first and functional repair last; reset paths only below zero; next path +12.9
 tile_signoff_6,2026-12-24,97fb15a,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF PASS: 28 checks passed incl. record; tile rebuilt on a new build machine (DEF identical to tile_signoff_5)
+top_grt_7,2026-12-24,fb0d48d+grid,lpm_cluster,grt,-74.0,-532.7,-36.7,0,,13741.2,91648,band straps M5 every 5.4 um and M6 every 10.8 um; M7-M8 and M8-M9 vias at most 6 by 6 cuts
+top_route_7,2026-12-24,fb0d48d+grid,lpm_cluster,route,-49.7,-146.7,-32.5,0,0,13742.0,91669,as top_grt_7; reset paths only below zero; not signed off (the M7 pairs followed)
+top_grt_8,2026-12-24,fb0d48d+grid,lpm_cluster,grt,-225.5,-1028.9,-39.9,0,,,,M7 in VDD-VSS pairs of 1.0 um at each tile's centre: repair's overflow doubled (79295) and hub-to-tile wires detoured; stopped at global route

@@ -110,3 +110,14 @@ $(CLUSTER_DIR)/6_final.gds: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.ly
 	$(KLAYOUT) -zz -rd top_file=$(CLUSTER_DIR)/6_final.cells.gds -rd tile_file=$(TILE_DIR)/6_final.gds \
 	  -rd out_file=$@ -r flow/$(TOP)/merge_tiles.py >> $(CLUSTER_DIR)/6_final.gds.log 2>&1 \
 	  || { tail -20 $(CLUSTER_DIR)/6_final.gds.log; exit 1; }
+
+# the flow's own static IR drop of the final top, for judging grid changes
+# between sign-off runs (flow/lpm_cluster/ir_probe.tcl)
+.PHONY: ir-probe-top
+ir-probe-top: $(CLUSTER_DIR)/6_final.odb signoff/$(TOP).toml
+	mkdir -p $(CLUSTER_DIR)/ir_probe
+	for net in VDD VSS; do \
+	  LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) STAGE=6_final IR_NET=$$net IR_OUT=$(CLUSTER_DIR)/ir_probe \
+	    $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/ir_probe/$$net.log flow/$(TOP)/ir_probe.tcl || exit 1; \
+	  grep -E 'Worstcase IR drop|Percentage drop' $(CLUSTER_DIR)/ir_probe/$$net.log; \
+	done

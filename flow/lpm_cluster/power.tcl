@@ -12,13 +12,13 @@ set m6_count [expr {int(($band_top - $band_bottom - 4.0) / $m6_strap_pitch) + 1}
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch \
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch \
     -offset $m6_offset -number_of_straps $m6_count
 
 # upper grid over the whole L, M7 north-south over tiles and band
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_strap_pitch / 2 - 0.544}] \
-    -pitch $m7_strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $upper_strap_width \
     -spacing [expr {$m8_strap_pitch / 2 - $upper_strap_width}] -pitch $m8_strap_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width $upper_strap_width \
@@ -30,8 +30,8 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M7 M8} {*}$m78_via_limit
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 {*}$m89_via_limit
 
 # tiles
 # Each tile has its supply pins on M6. The top's M7 straps cross them, so the

@@ -48,9 +48,29 @@ set pin_group_gap 8.0
 # The platform gives M8 and M9 no resistance, which stops any drop analysis, so
 # they take the values of the extraction rules.
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
-set m5_strap_pitch 10.8
-set m6_strap_pitch 21.6
+# Band straps. With M5 every 10.8 um and M6 every 21.6 um a net, the own
+# probe (ir_probe.tcl) put 10 of the band's 17 mV in the cell rails and 6 in
+# the M5 straps, around the clock leaf buffers: a rail point then lies up to
+# 5.4 um from its strap, and an M5 strap up to 10.8 um from M6. Halving both
+# pitches took the probe's worst drop to 5 mV.
+set m5_strap_width 0.12
+set m5_strap_offset 1.5
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+# M7 straps stand in pairs, VDD and VSS 0.3 um apart, and each pair passes
+# within 0.7 um of every tile's centre. Sign-off's solver draws a hardened
+# tile's current from the middle of each of its M6 supply pins (its current
+# report shows it), so with interleaved straps the tiles' pins read 14 to
+# 16 mV: the current ran along the tile's thin M6 pins to the next strap.
+# In OpenROAD's solver, on a trial grid with only the tiles drawing, the
+# tiles' worst VDD drop fell from 17.3 to 7.5 mV with 1.0 um pairs; those
+# took a fifth of M7 and doubled global-route overflow, so the straps keep
+# their 0.544 um width.
+set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+set m7_strap_offset 0.828
+set m7_strap_spacing 0.3
 # M8 and M9 carry the bumps' current across the tiles, which draw about
 # 3 W/mm2. At a strap of each net every 21.6 um the top's drop was 4.7%, most
 # of it along these straps, so they stand every 5.4 um, and a bump's pad
@@ -58,6 +78,12 @@ set m7_strap_pitch 10.8
 # of wide metal and stay under the 1.805 um width that asks for two cuts.
 set upper_strap_width 1.6
 set m8_strap_pitch 5.4
+# Full via arrays at every M8-M9 crossing made 4.4 million cuts, which slowed
+# every check that reads the grid. Six by six cuts a crossing there cost
+# about 0.6 mV on the tiles in the trial; the M7-M8 vias, which carry each
+# tile's current up from its centre, keep full arrays.
+set m78_via_limit {}
+set m89_via_limit {-max_rows 6 -max_columns 6}
 set m9_strap_pitch 5.4
 
 # routing
@@ -121,3 +147,10 @@ set route_hold_margin 3
 # fill, in the three thresholds that the cells use
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# own IR probe (ir_probe.tcl): each tile draws the power of its sign-off run
+# tile_signoff_6; the top's cells take a global activity
+set supply_volts 0.7
+set tile_power_w 0.04156
+set ir_activity 0.2
+set ir_source_size 1.6
