@@ -243,3 +243,74 @@ and the tile-to-hub paths start at +18.7 ps. The layout is proved equal to
 the RTL (``make equiv-top``, 72 s), and ``make floorplan-final-top``
 passes with M8 and M9 straps on both nets. The whole chain from the
 floorplan to the GDS took about 20 minutes on 8 threads.
+
+Seventh to ninth routes: the grid for IR drop
+---------------------------------------------
+
+Sign-off run top_signoff_5 failed IR drop at 3.06% (VDD) and 2.76% (VSS),
+with the peak at clock leaf buffers in the hub band and the tiles' pins at
+13.8 to 16.2 mV. The flow's own solver (``make ir-probe-top``, script
+``flow/lpm_cluster/ir_probe.tcl``) reproduced the band's peak on the same
+cell, ``clkbuf_leaf_132_clk``, at 17.0 mV, with the tiles at their
+sign-off power and the other cells at a global activity of 0.2 (386 mW in
+all). Scaling one layer's resistance at a time to 1% gave the share of
+each part of the grid:
+
+================================= ============ ==============
+Layers made nearly ideal           worst drop   tiles' pins
+================================= ============ ==============
+none (top_route_6)                 17.0 mV      2.3 to 3.7 mV
+M1, M2 and V1 (cell rails)          7.1 mV      2.3 to 3.7 mV
+M5 (band straps)                   10.5 mV      2.3 to 3.7 mV
+V5                                 16.4 mV
+M6 and V6                          13.8 mV      0.7 to 1.5 mV
+M7 and V7                          16.6 mV      1.7 to 2.2 mV
+M8, V8 and M9                      16.4 mV      1.5 to 2.8 mV
+================================= ============ ==============
+
+So the band's drop lay in the rails and the M5 straps: a rail point stood
+up to 5.4 um from its M5 strap and an M5 strap up to 10.8 um from an M6
+strap. Redrawn on the layout as a trial, M5 every 5.4 um and M6 every
+10.8 um in the band gave 4.9 mV.
+
+The tiles read far less in the probe than in sign-off. Sign-off's current
+report (``ir/VDD.current.csv``) shows why: its solver draws each tile's
+current from the middle of each of the tile's M6 supply pins, at the
+tile's centre, and the current ran from there along the thin M6 pin to the
+next M7 strap (about 2 mA on 4.6 um of M6). With OpenROAD's solver on
+trial layouts that keep only the tiles, the tiles' worst drop was:
+
+=========================================================== ========= =========
+Trial grid (band straps as above in each)                    VDD       VSS
+=========================================================== ========= =========
+interleaved M7, M8-M9 vias 6 by 6 cuts                       17.3 mV   15.7 mV
+M7 pairs 1.0 um within 0.9 um of each centre, 6 by 6 cuts     7.5 mV
+M7 pairs 0.544 um within 0.7 um of each centre, 6 by 6 cuts   9.2 mV   10.3 mV
+=========================================================== ========= =========
+
+The three layouts routed from these grids:
+
+- top_route_7: the band straps alone, with 6 by 6 cuts on the M7-M8 and
+  M8-M9 vias. Routed clean at -49.7 ps, the reset's three port paths only.
+- top_grt_8: M7 pairs of 1.0 um. They took a fifth of M7, the repair's
+  overflow doubled (79,295) and hub-to-tile wires detoured (-225.5 ps at
+  global route, ``hub_out`` of lane 2 into ``u_tile3``). Stopped there.
+- top_route_9 (commit 4a343d1): M7 pairs of 0.544 um, VDD and VSS 0.3 um
+  apart, full M7-M8 via arrays and 6 by 6 cuts on M8-M9.
+
+======================================== ================ ================
+Figure (flow's own extraction, SS)        top_route_6      top_route_9
+======================================== ================ ================
+setup worst slack, reset paths            -52.3 ps         -50.5 ps
+setup worst slack, other paths            +12.9 ps         +10.2 ps
+hold worst slack (reset paths)            -35.0 ps         -32.7 ps
+cells                                     91,633           95,987
+cell area                                 13,465.4 um2     13,671.9 um2
+router violations                         0                0
+own IR probe, VDD / VSS                   17.0 mV / -      4.6 / 4.8 mV
+======================================== ================ ================
+
+The next path after the reset's is ``u_tile6`` into ``hub_in[6][110]`` of
+lane 3 at +10.2 ps. The whole chain from the floorplan to the GDS took
+about 35 minutes on 8 threads, most of it in the pictures and the GDS
+merge.

@@ -45,31 +45,38 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
 
 ## Open items
 
-- The top is not signed off. Its fifth whole run (top_signoff_5, commit
-  97fb15a, layout of run top_route_6) passes setup at +20.5 ps and every
-  check it judged except IR drop: 3.06% on VDD and 2.76% on VSS against
-  2%. The grid's M8 and M9 straps, now every 5.4 um a net, took the drop
-  from 4.70%, and its peak moved from inside `u_tile2` to clock leaf
-  buffers in the hub band. The band's M5 and M6 straps and the tiles' feed
-  below M8 are not yet analysed. Both drops are in `signoff/pending`. The
-  run's clocks and SDC checks pass as well; routing, levels, goals and
-  record had not reported when this README was written; power, port skew
-  and flat timing in the table are still those of top_signoff_4 and
-  top_route_4.
+- The top is not yet signed off. Its fifth whole run (top_signoff_5,
+  commit 97fb15a, layout of run top_route_6) failed only IR drop: 3.06% on
+  VDD and 2.76% on VSS against 2%. The flow's own solver (`make
+  ir-probe-top`) placed the band's drop in the cell rails and the M5
+  straps, and sign-off's current report showed that it draws each tile's
+  current from the middle of the tile's M6 pins. The grid now has M5 every
+  5.4 um and M6 every 10.8 um in the band and M7 in VDD-VSS pairs that
+  pass within 0.7 um of each tile's centre (commit 4a343d1, layout of run
+  top_route_9); the own probe reads 4.6 mV (VDD) and 4.8 mV (VSS) on it,
+  against 17.0 mV on top_route_6, and a trial in OpenROAD's solver 9.2 and
+  10.3 mV at the tiles. The sixth whole run (top_signoff_6) on this layout
+  was still running when this README was written: lock, size, design,
+  structure, bench, coverage, equiv, rtl, gatesim, mutants, crossings,
+  grid, power, drc and lvs pass; IR drop and the rest had not reported.
+  Both drops stay in `signoff/pending` until a run passes them.
 - The flow's own timer reads the reset's port-to-port paths to `key_ready`
-  and `result_valid` at -52.3 ps setup and -35.0 ps hold (top_route_6),
+  and `result_valid` at -50.5 ps setup and -32.7 ps hold (top_route_9),
   because it gives them no common-clock credit; sign-off and flat timing
-  meet them (listed as `flow.lpm_cluster.*`).
+  meet them (listed as `flow.lpm_cluster.*`). On top_route_9 flat timing
+  (`make flat-timing`) reads +12.7 ps setup at SS and +5.6 ps hold at FF,
+  and the top's SLVT share is 13.05%.
 - A key of a table that no lane admits joins the first lane with a
   non-zero mask and room, not the least loaded one. With one word in ten
   naming such a table on split tables, the bench's `schedule` run reads
   1,678 results per 1,000 clocks (tile_signoff_6): above the 844 floor,
   below L/2.
 - `make ci` passed end to end through `.ci/run` from a clean clone with an
-  empty HOME at commit 2ec9ad5, in 26 minutes. It has not been run on the
-  commits since, which change the top's grid, repair order and margins and
-  add the feed-point check (`make check-power-sources`, run by hand on the
-  current floorplan: it passes). `make signoff` has been run in its parts, not in one call.
+  empty HOME at commit 2ec9ad5, in 26 minutes. It has not been run here on
+  the commits since, which change the top's grid, repair order and margins
+  and add the feed-point check (`make check-power-sources`, run by hand on
+  the current floorplan: it passes). `make signoff` has been run in its
+  parts, not in one call.
 
 ## Using it
 
