@@ -272,3 +272,49 @@ coverage, equiv, rtl, gatesim, mutants, crossings, placement, lvs, grid,
 drc, macros, power, electrical, parasitics, slack, corners, exceptions,
 clocks, constrained and sdc. Routing, levels, goals and record had not
 reported at the end of the session, so the run has no verdict here.
+
+Sixth run
+---------
+
+The sixth whole run (run top_signoff_6, commit 4a343d1, layout of run
+top_route_9) was started with ``--record`` at twelve jobs at 22:07. The
+grid now has M5 every 5.4 um and M6 every 10.8 um in the band, M7 in
+VDD-VSS pairs that pass within 0.7 um of each tile's centre, and M8-M9 vias
+of at most 6 by 6 cuts (``runs/top_route.rst``). With 4.4 million fewer
+cuts, the grid check reported 2,807 s after the start (5,055 s in run 5).
+
+IR drop now meets its 2% on both rails::
+
+    FAIL  ir           2 of 4 items passed, 9877 s
+        fail pending/drop/VDD: nothing fails under the pending row lpm_cluster:ir:drop/VDD: remove the row
+        fail pending/drop/VSS: nothing fails under the pending row lpm_cluster:ir:drop/VSS: remove the row
+
+The two failing items are the stale pending rows, which are now removed.
+The solver's own reports in the run's ``ir`` folder read::
+
+    Net VDD  Worstcase IR drop: 9.89e-03 V   Percentage drop: 1.41 %
+    Net VSS  Worstcase IR drop: 1.11e-02 V   Percentage drop: 1.58 %
+
+========================== ================== ================== ==================
+Worst drop                  top_signoff_4      top_signoff_5      top_signoff_6
+========================== ================== ================== ==================
+VDD                         4.70% (u_tile2)    3.06% (hub band)   1.41% (u_tile2)
+VSS                         4.69% (u_tile2)    2.76% (hub band)   1.58% (u_tile3)
+worst in the hub band       -                  21.4 mV            5.8 mV (VDD), 6.2 mV (VSS)
+tiles' pins                 32.9 mV            13.8 to 16.2 mV    6.6 to 9.9 mV (VDD), 6.1 to 11.1 mV (VSS)
+========================== ================== ================== ==================
+
+A tile's own drop was 0.59% in its own run (tile_signoff_6), so the two
+levels together stay under the 3% of the specification.
+
+Passed before the record was written (seconds from the start): lock (0),
+size (198), design (199), structure (204), bench (232), coverage (272),
+equiv (346), rtl (749), gatesim (752), mutants (997), crossings (1014),
+grid (2807), power (5062), drc (5426), lvs (6113), macros (7714). The
+routing, electrical, parasitics, slack, corners, exceptions, clocks,
+constrained, sdc, levels, goals and record checks had not reported at
+00:55, so the run has no verdict here, and its power and timing figures
+are not in ``runs/signoff.csv``. On the same layout the project's flat
+timing (``make flat-timing``) read +12.7 ps setup at SS and +5.6 ps hold
+at FF, and ``make equiv-top`` proved the final netlist equal to the RTL
+(71 s).
