@@ -21,7 +21,7 @@ tile_signoff_2,2026-12-23,49b3ac6+pd,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,S
 top_place_10,2026-12-23,49b3ac6+rtl,lpm_cluster,place,-38.0,-87.3,-0.1,13521,,11727.3,79110,hub fences at 30% instead of 35% (255 um wide); functional worst -0.5; three times the routing reserve used in the hub; 35% kept
 top_place_11,2026-12-23,49b3ac6+rtl,lpm_cluster,place,-53.2,-303.1,8.1,5708,,11709.3,79318,same inputs as top_place_9 through the make targets; functional worst -43.5 on a crossbar select tree; busiest band cut 3321 nets (94.1%); SLVT 3.5%
 top_place_12,2026-12-23,49b3ac6+rtl,lpm_cluster,place,0.0,0.0,2.6,,,11738.9,79238,experiment on the top_place_11 floorplan with scan_in and scan_out false in the functional mode (not in the constraints); worst functional slack +28.1
-tile_signoff_3,2026-12-23,2a405fa,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF FAIL: only the pending row for mutants, which no longer covered a miss (27 of 30 caught)
+tile_signoff_3,2026-12-23,2a405fa,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"SIGNOFF FAIL: only the pending row for mutants, which no longer covered a miss (27 of 30 caught)"
 tile_signoff_4,2026-12-23,2a405fa,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,SIGNOFF PASS: 27 checks passed; IR 0.59%; power 41.6 mW; mutants 27 of 30 and 18 of 20
 top_route_1,2026-12-23,c20ee34+pd,lpm_cluster,route,-168.4,-1263.4,2.6,0,10285,12861.0,89395,earlier netlist; detailed route stopped after five rounds with 10132 M7 shorts over u_tile4 and u_tile5 and 242 port pins off the M4 tracks
 top_synth_2,2026-12-24,2a405fa,lpm_cluster,synth,5.7,0.0,,,,9325.6,59431,shortened intake and placement paths; 15446 flops
