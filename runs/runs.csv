@@ -55,4 +55,4 @@ top_route_7,2026-12-24,fb0d48d+grid,lpm_cluster,route,-49.7,-146.7,-32.5,0,0,137
 top_grt_8,2026-12-24,fb0d48d+grid,lpm_cluster,grt,-225.5,-1028.9,-39.9,0,,,,M7 in VDD-VSS pairs of 1.0 um at each tile's centre: repair's overflow doubled (79295) and hub-to-tile wires detoured; stopped at global route
 top_grt_9,2026-12-24,4a343d1,lpm_cluster,grt,-84.9,-1605.4,-45.9,0,,13669.7,95955,M7 pairs of 0.544 um at each tile's centre with the band straps of top_grt_7; M8-M9 vias 6 by 6 cuts
 top_route_9,2026-12-24,4a343d1,lpm_cluster,route,-50.5,-149.1,-32.7,0,0,13671.9,95987,reset paths only below zero; next path +10.2; own IR probe 4.64 mV VDD and 4.81 mV VSS (17.0 mV on top_route_6)
-top_signoff_6,2026-12-24,4a343d1,lpm_cluster,signoff,,,,,,,95987,no verdict yet: IR 1.41% VDD and 1.58% VSS (pass; the stale pending rows failed it); lock to macros pass; routing and timing checks unreported when recorded
+top_signoff_6,2026-12-24,4a343d1,lpm_cluster,signoff,,,,,,,95987,"no verdict yet: IR 1.41% VDD and 1.58% VSS (pass; the stale pending rows failed it); slack 36 of 36 pass; electrical fails on 2 slews (367.9 and 349.9 ps against 320); routing, clock and SDC checks unreported when recorded"

@@ -307,13 +307,23 @@ tiles' pins                 32.9 mV            13.8 to 16.2 mV    6.6 to 9.9 mV 
 A tile's own drop was 0.59% in its own run (tile_signoff_6), so the two
 levels together stay under the 3% of the specification.
 
+The electrical check fails on two slews at SS, in both modes::
+
+    FAIL  electrical   11 of 13 items passed, 10813 s
+        fail slew/func/SS: 2 pins over; worst u_hub.g_lane[2].u_crossbar.hub_in[2][84]$_DFF_P_/D 0.3679 ns (at most 0.32), u_hub.u_config.read_data[30]$_DFF_P_/D 0.3499 ns (at most 0.32)
+        fail slew/shift/SS: the same two pins
+
+These two nets are new misses of this layout (top_signoff_5 passed
+electrical); both are listed in ``signoff/pending`` and want an ECO on the
+routed database. Slack (36 of 36), parasitics and corners pass.
+
 Passed before the record was written (seconds from the start): lock (0),
 size (198), design (199), structure (204), bench (232), coverage (272),
 equiv (346), rtl (749), gatesim (752), mutants (997), crossings (1014),
-grid (2807), power (5062), drc (5426), lvs (6113), macros (7714). The
-routing, electrical, parasitics, slack, corners, exceptions, clocks,
-constrained, sdc, levels, goals and record checks had not reported at
-00:55, so the run has no verdict here, and its power and timing figures
+grid (2807), power (5062), drc (5426), lvs (6113), macros (7714),
+placement (9968), parasitics (10825), slack (10829), corners (10829). The
+routing, exceptions, clocks, constrained, sdc, levels, goals and record
+checks had not reported at 01:12, so the run has no verdict here, and its power and timing figures
 are not in ``runs/signoff.csv``. On the same layout the project's flat
 timing (``make flat-timing``) read +12.7 ps setup at SS and +5.6 ps hold
 at FF, and ``make equiv-top`` proved the final netlist equal to the RTL

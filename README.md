@@ -19,7 +19,7 @@ there; `runs/runs.csv` has every run and `runs/*.rst` the records.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5, again in tile_signoff_6) | **not yet signed off**: every check judged so far passes, IR drop too; routing, timing, clock and SDC checks of the sixth run unreported (top_signoff_6) |
+| Sign-off verdict | SIGNOFF PASS at both levels | **PASS** (tile_signoff_5, again in tile_signoff_6) | **not signed off**: IR drop and slack now pass, two slews over the limit fail electrical; routing, clock and SDC checks of the sixth run unreported (top_signoff_6) |
 | Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_5) | +20.5 ps (top_signoff_5) |
 | Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_5) | +3.9 ps at FF, +17.8 ps at SS (top_signoff_5) |
 | Shift mode, 5 ns | >= 0 | +1,962.9 ps setup (tile_signoff_5) | +918.6 ps setup at SS (top_signoff_5) |
@@ -59,12 +59,14 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   on it reads 1.41% (VDD) and 1.58% (VSS); its IR check failed only on the
   two pending rows that this left stale, which are removed. Lock, size,
   design, structure, bench, coverage, equiv, rtl, gatesim, mutants,
-  crossings, grid, power, drc, lvs and macros pass in it; routing,
-  electrical, parasitics, slack, corners, exceptions, clocks, constrained,
-  sdc, levels, goals and record had not reported when this README was
-  written, so the layout's sign-off timing, power and the record are not
-  yet in `runs/signoff.csv`. The next step is a whole run of this commit
-  to its verdict.
+  crossings, grid, power, drc, lvs, macros, placement, parasitics, slack
+  (36 of 36) and corners pass in it. Electrical fails on two slews at SS,
+  367.9 ps at `hub_in[2][84]` of lane 2 and 349.9 ps at
+  `u_config.read_data[30]`, against 320 ps, in both modes (listed in
+  `signoff/pending`; an ECO on the routed database is the next step).
+  Routing, exceptions, clocks, constrained, sdc, levels, goals and record
+  had not reported when this README was written, so the layout's
+  sign-off figures are not yet in `runs/signoff.csv`.
 - The flow's own timer reads the reset's port-to-port paths to `key_ready`
   and `result_valid` at -50.5 ps setup and -32.7 ps hold (top_route_9),
   because it gives them no common-clock credit; sign-off and flat timing
