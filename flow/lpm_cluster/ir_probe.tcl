@@ -32,13 +32,16 @@ set out $::env(IR_OUT)
 file mkdir $out
 
 if {[info exists ::env(IR_SCALE)]} {
-    # setRC.tcl and layer_resistance give these in kohm per um (vias per cut)
-    set base [dict merge {
-        M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02 M5 1.93005E-02
-        M6 1.18619E-02 M7 1.25311E-02
-        V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03 V8 6.30E-03
-    } $::layer_resistance]
+    # the platform's setRC.tcl and layer_resistance give these in kohm per um
+    # (vias per cut)
+    set base {}
+    foreach {-> kind layer value} [regexp -all -inline -line \
+            {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} [read [open $platform/setRC.tcl]]] {
+        dict set base $layer $value
+    }
+    set base [dict merge $base $::layer_resistance]
     dict for {layer factor} $::env(IR_SCALE) {
+        if {![dict exists $base $layer]} { error "no resistance for $layer" }
         set value [expr {[dict get $base $layer] * $factor}]
         if {[string match V* $layer]} {
             set_layer_rc -via $layer -resistance $value

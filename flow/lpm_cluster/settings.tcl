@@ -64,9 +64,12 @@ set m6_strap_pitch 10.8
 # report shows it), so with interleaved straps the tiles' pins read 14 to
 # 16 mV: the current ran along the tile's thin M6 pins to the next strap.
 # In OpenROAD's solver, on a trial grid with only the tiles drawing, the
-# tiles' worst VDD drop fell from 17.3 to 7.5 mV with 1.0 um pairs; those
-# took a fifth of M7 and doubled global-route overflow, so the straps keep
-# their 0.544 um width.
+# tiles' worst drop fell from 17.3 (VDD) and 15.7 mV (VSS) to 9.2 and
+# 10.3 mV with these 0.544 um pairs, and sign-off then read 1.41% and 1.58%
+# (run top_signoff_6). Pairs of 1.0 um read 7.5 mV but took a fifth of M7
+# and doubled global-route overflow. The offset holds for the tiles' places
+# of this floorplan, whose centres lie 3.5 to 3.9 um past a multiple of the
+# pitch; a moved tile needs it set again.
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 0.828
@@ -82,7 +85,6 @@ set m8_strap_pitch 5.4
 # every check that reads the grid. Six by six cuts a crossing there cost
 # about 0.6 mV on the tiles in the trial; the M7-M8 vias, which carry each
 # tile's current up from its centre, keep full arrays.
-set m78_via_limit {}
 set m89_via_limit {-max_rows 6 -max_columns 6}
 set m9_strap_pitch 5.4
 
