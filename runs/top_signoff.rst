@@ -323,7 +323,8 @@ equiv (346), rtl (749), gatesim (752), mutants (997), crossings (1014),
 grid (2807), power (5062), drc (5426), lvs (6113), macros (7714),
 placement (9968), parasitics (10825), slack (10829), corners (10829). The
 routing, exceptions, clocks, constrained, sdc, levels, goals and record
-checks had not reported at 01:12, so the run has no verdict here, and its power and timing figures
+checks had not reported when the run was stopped at 01:13, at the end
+of the session, so the run has no verdict, and its power and timing figures
 are not in ``runs/signoff.csv``. On the same layout the project's flat
 timing (``make flat-timing``) read +12.7 ps setup at SS and +5.6 ps hold
 at FF, and ``make equiv-top`` proved the final netlist equal to the RTL

@@ -64,9 +64,13 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   367.9 ps at `hub_in[2][84]` of lane 2 and 349.9 ps at
   `u_config.read_data[30]`, against 320 ps, in both modes (listed in
   `signoff/pending`; an ECO on the routed database is the next step).
-  Routing, exceptions, clocks, constrained, sdc, levels, goals and record
-  had not reported when this README was written, so the layout's
-  sign-off figures are not yet in `runs/signoff.csv`.
+  The run was stopped at 01:13, three hours in, before routing,
+  exceptions, clocks, constrained, sdc, levels, goals and record
+  reported, so it has no verdict and the layout's sign-off figures are
+  not yet in `runs/signoff.csv`.
+- The M7 pairs' offset (`m7_strap_offset`) is set for the tiles' present
+  places; a floorplan that moves a tile needs it set again, and no check
+  tests it yet.
 - The flow's own timer reads the reset's port-to-port paths to `key_ready`
   and `result_valid` at -50.5 ps setup and -32.7 ps hold (top_route_9),
   because it gives them no common-clock credit; sign-off and flat timing
@@ -79,11 +83,11 @@ scan chains joined in the top's RTL, `runs/rtl_freeze.rst`).
   1,678 results per 1,000 clocks (tile_signoff_6): above the 844 floor,
   below L/2.
 - `make ci` passed end to end through `.ci/run` from a clean clone with an
-  empty HOME at commit 2ec9ad5, in 26 minutes. It has not been run here on
-  the commits since, which change the top's grid, repair order and margins
-  and add the feed-point check (`make check-power-sources`, run by hand on
-  the current floorplan: it passes). `make signoff` has been run in its
-  parts, not in one call.
+  empty HOME at commit 5ff5026, in about 50 minutes (the flow to the top's
+  final database, the early checks, the pending list and equivalence of
+  both levels). The commit after it changes only the own IR probe and
+  drops an always-empty setting; the grid it draws is the same.
+  `make signoff` has been run in its parts, not in one call.
 
 ## Using it
 
