@@ -49,3 +49,8 @@ min = 844
 [[goal]]
 figure = "bench_level_cycles"
 max = 8
+
+# outline fixed at RTL freeze: the 2:1 bounding box of 956.88 x 478.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 457810

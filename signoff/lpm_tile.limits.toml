@@ -20,3 +20,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 140.94 x 93.96 um, the 62% utilization size
+[[goal]]
+figure = "die_area_um2"
+max = 13243
