@@ -28,13 +28,14 @@ Port                          Dir    Function
 Key stream
 ~~~~~~~~~~
 
-A word is taken in every cycle in which its ``key_valid`` bit and
-``key_ready`` are both high at the clock edge. Word 0 is ahead of word 1
-when both are taken in one cycle. Any of the patterns 01, 10 and 11 is
-allowed. ``key_valid`` and ``key_data`` need not be held when
-``key_ready`` is low. ``key_ready`` is low in every cycle in which
-``rst_n`` is low, and stays low after ``rst_n`` rises until the cluster can
-take words (see `Reset`_).
+A word is taken in every cycle in which its ``key_valid`` bit,
+``key_ready`` and ``rst_n`` are all high at the clock edge. Word 0 is ahead
+of word 1 when both are taken in one cycle. Any of the patterns 01, 10 and
+11 is allowed. ``key_valid`` and ``key_data`` need not be held when
+``key_ready`` is low. ``key_ready`` and ``result_valid`` come straight from
+registers: no input has a combinational path to either. ``key_ready`` is
+low after every edge at which ``rst_n`` is sampled low, and stays low after
+``rst_n`` rises until the cluster can take words (see `Reset`_).
 
 A key word holds:
 
@@ -327,9 +328,34 @@ at most two.
 Reset
 -----
 
-``rst_n`` must be held low for at least 8 cycles. The frame counter,
-contexts, queues, pending configuration, table masks and ECC logs are
-reset, and so are the log holding registers and the held low half of a
-node write. Bank contents and frame entries keep their values. No result leaves
-in a cycle in which ``rst_n`` is low, and ``key_ready`` stays low until
-every stage of the cluster has left reset.
+``rst_n`` must be held low for at least 8 cycles, that is, sampled low
+at 8 rising edges in a row. The frame counter, contexts, queues, pending
+configuration, table masks and ECC logs are reset, and so are the log
+holding registers and the held low half of a node write. Bank contents and
+frame entries keep their values.
+
+The reset acts at the ports from the first rising edge at which ``rst_n``
+is sampled low. Call that edge R, the first edge after it at which
+``rst_n`` is sampled high again E1, and the edges after that E2, E3 and so
+on. Cycle by cycle:
+
+- After power-up, until the first edge at which ``rst_n`` is sampled low,
+  ``key_ready`` and ``result_valid`` are unknown.
+- In the cycle in which ``rst_n`` first falls, the one that ends at R,
+  ``key_ready`` and ``result_valid`` keep the values registered at the edge
+  before. A word offered in that cycle is not taken, even where
+  ``key_ready`` is high, and no result is ever returned for it. A result
+  shown in that cycle (``result_valid`` high at R) is a valid result, and
+  the action stage takes it.
+- Every lookup taken before R whose result has not left by R is dropped:
+  its result never leaves, during the reset or after it.
+- ``result_valid`` is low in every cycle from R on, until the first result
+  of a word taken after the reset. ``key_ready`` is low in every cycle from
+  R to E5.
+- The stages leave reset one after another: the west edge registers at E1,
+  the hub at E2, the tiles' port registers at E3, and the registers inside
+  each tile at E4. ``key_ready`` is registered high at E5, so a word offered
+  in any cycle up to E5, the first cycle after the reset ends included, is
+  not taken, and the first word can be taken at E6.
+- The same holds from whatever state the registers hold at R, a random
+  one after power-up included, and for a reset that lands in traffic.

@@ -382,10 +382,12 @@ bank contents                                     kept
 frame entries                                     kept
 ================================================ ==============
 
-``key_ready`` is the registered ready ANDed with ``rst_n``, and
-``result_valid`` is the registered valid ANDed with ``rst_n``, so neither is
-high in a cycle in which ``rst_n`` is low. The registered ready stays low
-after ``rst_n`` rises until the last stage of the pipeline has left reset.
+``key_ready`` and ``result_valid`` are registers at the edge. Each takes
+``rst_n`` into its input, so it clears at the first edge at which ``rst_n``
+is sampled low and no port has a combinational path to another. The ready
+register stays low after ``rst_n`` rises until the last stage of the
+pipeline has left reset. The Interface document's reset section gives the
+ports cycle by cycle.
 
 The cluster has one clock and one reset, so there is no reset of a single
 domain.
@@ -660,9 +662,6 @@ Known risks
 - The tile's ``ctx_in`` paths must fit the tile's 177 ps share at SS and the
   hold at FF at once, and they set the tile's worst slack after routing
   (runs/tile_route.rst).
-- The feed-through from ``rst_n`` to ``key_ready`` and ``result_valid``
-  carries both port budgets in one cycle and has a few ps of slack at
-  placement (runs/top_placement.rst).
 - The top is placed but not yet routed. Its busiest band cut is at about
   92% of the adjusted M4 and M6 tracks.
 - The macro timing rests on a typical-only view, so slack through the

@@ -7,13 +7,13 @@ module lpm_result_edge (
   output logic [57:0] result_data
 );
 
-  logic [1:0] valid;
-
+  // result_valid comes straight from a register, which clears at the first
+  // edge at which rst_n is sampled low, so no port has a combinational path
+  // to it. A result already in the register in the cycle in which rst_n
+  // first falls still leaves.
   always_ff @(posedge clk) begin
-    valid <= hub_valid;
+    result_valid <= hub_valid & {2{rst_n}};
     result_data <= hub_data;
   end
-
-  assign result_valid = valid & {2{rst_n}};
 
 endmodule

@@ -55,3 +55,26 @@ cycles. It samples ``scan_in[k]`` on both its data and its scan input, so
 it stays in the chain in both modes. The placed top's scan ports then read
 +54.7 ps (``scan_in[3] -> scan_entry[3]``), and the bench runs pass
 unchanged (2,000 lookups per 1,000 clocks, latency 135).
+
+The design review's finding on the reset feed-through asked for the last
+open RTL cause: ``key_ready`` was ``ready & rst_n`` in ``lpm_key_edge`` and
+``result_valid`` was ``valid & rst_n`` in ``lpm_result_edge``, so the
+``rst_n`` port had combinational paths to two outputs. Between two abutting
+neighbours such a path has 709 - 320 - 285 - 21 = 83 ps inside the block,
+the integrator would see feed-through arcs in the top's timing model, and
+the flow's final timing report of the routed top (run top_route_9) read
+these three paths, and only these, below zero::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: key_ready (output port clocked by clk)
+                                    -50.52   slack (VIOLATED)
+    Endpoint: result_valid[1] (output port clocked by clk)
+                                    -49.80   slack (VIOLATED)
+    Endpoint: result_valid[0] (output port clocked by clk)
+                                    -48.80   slack (VIOLATED)
+
+Both outputs now come straight from registers that take ``rst_n`` into
+their inputs, so the reset acts at the ports from the first edge at which
+``rst_n`` is sampled low, and a word offered at an edge at which ``rst_n``
+is low is not taken. The Interface document's reset section gives the
+ports cycle by cycle; the testbench and the reference model follow it.
