@@ -27,6 +27,16 @@ detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 1
 detailed_route -output_drc $build_dir/5_route.drc.rpt -droute_end_iter 64
 check_antennas
 
+# The technology LEF gives the cuts no resistance, so extraction took every
+# via as 0 ohm. Repair then passed two nets whose slews sign-off read 30 and
+# 48 ps above the 320 ps limit. The cuts take the platform's via resistances
+# here, and the database keeps them for the later extractions.
+set tech [ord::get_db_tech]
+foreach {-> cut kohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} \
+        [read [open $platform/setRC.tcl]]] {
+    [$tech findLayer $cut] setResistance [expr {$kohm * 1000.0}]
+}
+
 # Case analysis holds scan_en in the functional mode, where the slews of its tree
 # go unchecked, and sign-off found its scan enables at 420 ps against 320. They
 # are repaired on the extracted wires against the shift mode's constraints,

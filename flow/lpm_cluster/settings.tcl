@@ -146,6 +146,9 @@ set repair_close_reachable 1
 set route_setup_margin 10
 set route_hold_margin 3
 
+# slew target of the repair on extracted wires, in percent below each limit
+set route_slew_margin 10
+
 # fill, in the three thresholds that the cells use
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
