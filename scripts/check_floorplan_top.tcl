@@ -244,6 +244,49 @@ foreach supply {VDD VSS} {
     check [expr {$top_layers eq {M8 M9}}] "$supply straps on [join $layers { }], M8 and M9 on top expected"
 }
 
+# M7 pairs over the tiles
+# Sign-off's IR analysis draws a tile's current at the middle of its M6 supply
+# pins, so an M7 strap of each net must run along the tile's centre line.
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set straps {}
+    if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                if {[$box getDY] > [$box getDX]} { lappend straps $box }
+            }
+        }
+    }
+    foreach tile $tiles {
+        set tile_box [$tile getBBox]
+        set centre_x [expr {([$tile_box xMin] + [$tile_box xMax]) / 2.0}]
+        set centre_y [expr {([$tile_box yMin] + [$tile_box yMax]) / 2.0}]
+        set where [format "%s %s: centre (%.3f, %.3f) um" [$tile getName] $supply [um $centre_x] [um $centre_y]]
+        set nearest ""
+        foreach box $straps {
+            set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x)}]
+            set beyond [expr {max(0, [$box yMin] - $centre_y, $centre_y - [$box yMax])}]
+            set distance [expr {hypot($offset, $beyond)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $box
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            check 0 "$where, no M7 strap"
+            continue
+        }
+        set strap_x [expr {([$nearest xMin] + [$nearest xMax]) / 2.0}]
+        set offset [um [expr {abs($strap_x - $centre_x)}]]
+        set spans [expr {[$nearest yMin] <= $centre_y && [$nearest yMax] >= $centre_y}]
+        check [expr {$offset <= $m7_tile_reach + 1e-6 && $spans}] \
+            [format "%s, M7 strap at x %.3f um from y %.3f to %.3f, %.3f um off (at most %.1f)%s" $where \
+                [um $strap_x] [um [$nearest yMin]] [um [$nearest yMax]] $offset $m7_tile_reach \
+                [expr {$spans ? "" : ", short of the centre"}]]
+    }
+}
+
 # scan chains, traced from each scan_in through buffers, inverters, scan cells and the tiles' chains
 proc next_scan {net} {
     set found {}

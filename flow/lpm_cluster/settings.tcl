@@ -74,6 +74,8 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 0.828
 set m7_strap_spacing 0.3
+# farthest a net's nearest M7 strap may run from a tile's centre
+set m7_tile_reach 0.7
 # M8 and M9 carry the bumps' current across the tiles, which draw about
 # 3 W/mm2. At a strap of each net every 21.6 um the top's drop was 4.7%, most
 # of it along these straps, so they stand every 5.4 um, and a bump's pad
