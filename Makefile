@@ -153,6 +153,7 @@ clean:
 
 # top-level flow
 -include flow/$(TOP)/cluster.mk
+include flow/handoff.mk
 
 include ci.mk
 include tools/checks.mk
