@@ -18,7 +18,7 @@ handoff_files = $(addprefix $(1)/$(2),.gds .lef .v .spef $(HANDOFF_CORNERS:%=.%.
 TILE_HANDOFF_FILES := $(call handoff_files,$(TILE_HANDOFF),$(TILE))
 TOP_HANDOFF_FILES := $(call handoff_files,$(TOP_HANDOFF),$(TOP))
 
-.PHONY: handoff handoff-tile handoff-top
+.PHONY: handoff handoff-tile handoff-top check-views
 
 handoff: handoff-tile handoff-top
 handoff-tile: $(TILE_HANDOFF_FILES)
@@ -104,3 +104,13 @@ $(HANDOFF_CORNERS:%=$(TOP_HANDOFF)/$(TOP).%.lib): $(TOP_HANDOFF)/$(TOP).%.lib: $
 	  SPEF=$(TOP_HANDOFF)/$(TOP).spef VIEWS_SDC=$(HANDOFF_WORK_DIR)/$(TOP).views.sdc OUT=$@.part \
 	  $(PNR) $(HANDOFF_FLAGS) -log $(HANDOFF_WORK_DIR)/$(TOP).$*.log flow/handoff/liberty.tcl
 	mv $@.part $@
+
+# pins of every view against the netlist's ports, and the SPEF's nets against its nets
+
+# $(1) folder, $(2) level
+check_views = $(PYTHON) scripts/check_views.py --top $(2) --netlist $(1)/$(2).v --lef $(1)/$(2).lef \
+  --lib $(HANDOFF_CORNERS:%=$(1)/$(2).%.lib) --spef $(1)/$(2).spef
+
+check-views:
+	$(call check_views,$(TILE_HANDOFF),$(TILE))
+	$(call check_views,$(TOP_HANDOFF),$(TOP))
