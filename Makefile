@@ -143,7 +143,7 @@ picture:
 # project checks
 
 check-withdrawn: $(KIT_DIR)/memories.txt
-	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR) $(wildcard $(addprefix $(BUILD)/,$(LEVELS)))
+	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR) $(wildcard $(addprefix $(BUILD)/,$(LEVELS)) $(TILE_HANDOFF) $(TOP_HANDOFF))
 
 check-floorplan: $(TILE_DIR)/3_place.odb
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(OPENROAD) -exit -no_splash -threads 4 scripts/check_floorplan.tcl
