@@ -11,30 +11,69 @@ budgets in the Specification.
 Views
 -----
 
-The Makefile builds the views from a clean checkout under ``build/``. None
-of them is kept in the repository. The tile's flow runs to its hand-off
-views:
+``make handoff`` builds the views of both levels from their final
+databases, one folder a level: ``build/handoff/lpm_tile/`` and
+``build/handoff/lpm_cluster/``. None of them is kept in the repository.
+Each file is named after its level.
 
-=============================================== ============================================
-File                                             Contents
-=============================================== ============================================
-``build/lpm_tile/views/lpm_tile.lef``            abstract: outline, 962 pins on M5 at the
-                                                 north edge, VDD and VSS on M6, obstructions
-``build/lpm_tile/views/lpm_tile.slow.lib``       timing model at SS, from extracted wires
-``build/lpm_tile/views/lpm_tile.fast.lib``       timing model at FF, from extracted wires
-``build/lpm_tile/6_final.gds``                   routed layout merged with the cells; the
-                                                 memories stay empty cells
-``build/lpm_tile/6_final.def``                   routed layout
-``build/lpm_tile/6_final.v``                     final netlist
-``build/lpm_tile/6_final.spef``                  extracted parasitics
-=============================================== ============================================
+=============================== ===========================================================
+File                             Contents
+=============================== ===========================================================
+``<level>.gds``                  routed layout merged with the cells. The cluster's layout
+                                 holds the tiles' layouts, and the memories stay empty
+                                 cells, since the kit provides no layout for them.
+``<level>.lef``                  abstract
+``<level>.slow.lib``             timing model at SS, on the extracted wires
+``<level>.typical.lib``          timing model at TT, on the extracted wires
+``<level>.fast.lib``             timing model at FF, on the extracted wires
+``<level>.v``                    final netlist
+``<level>.spef``                 extracted parasitics
+``<level>.func.sdc``,            constraints of the two modes
+``<level>.shift.sdc``
+=============================== ===========================================================
 
-The cluster's flow runs through placement and global routing, and its
-hand-off views are not built yet. Its netlist refers to the tile as a
-module, and its GDS will contain the tile's layout, so the tile's views are
-needed only to time or check the cluster flat. The constraints of the two
-modes are ``constraints/lpm_cluster.func.sdc`` and
-``constraints/lpm_cluster.shift.sdc``.
+======== =============================== =========================== ====================
+Level     Outline                         Signal pins                 Supply pins
+======== =============================== =========================== ====================
+tile      140.94 x 93.96 um               960 on M5, north edge       VDD and VSS on M6
+cluster   L in 956.88 x 478.44 um         242 on M4, west edge        VDD and VSS on M9
+======== =============================== =========================== ====================
+
+The abstract covers every layer it uses with an obstruction over the whole
+outline. In the cluster's abstract these obstructions follow the L, so the
+notch stays free for the block that the chip places in it.
+
+The platform's extraction rules have a single corner, so each level has
+one SPEF, which serves every timing corner. The cut layers are given the
+platform's via resistances before extraction, because the technology LEF
+gives them none.
+
+The tile's LEF and Liberty views are copies of those that the tile's flow
+writes for the cluster (``make views-tile views-tile-typical``), from the
+same final database and extraction. The cluster's LEF and each of its
+Liberty corners are written in a session of their own. With several corners
+loaded, the fast model would take the slow clock-to-output. The models are
+timed from the functional constraints without ``set_driving_cell``, because
+the timing model would add the clock port's driving cell to every arc. The
+cluster's models time the tiles with the tile's hand-off Liberty of the same
+corner.
+
+The constraints give the port budgets against the mean clock arrival (see
+Clocks and port budgets) through the sign-off command's ``sdc.tcl``, which
+they source from ``/opt/signoff``. A tool that reads them needs that file
+too.
+
+The cluster's netlist refers to the tile as a module, and its GDS contains
+the tile's layout, so the tile's views are needed only to time or check the
+cluster flat. ``make check-views`` compares the views of both levels with
+their netlists. The signal pins of the abstract and of each Liberty view
+must equal the ports of the netlist's top module, bus bits expanded. The
+SPEF must name that module as its design, and every net in it must be a net
+of the netlist.
+
+``HANDOFF_TILE_FROM`` and ``HANDOFF_TOP_FROM`` name another folder that
+holds a level's final database, GDS and netlist, such as a kept copy of an
+earlier run.
 
 =============================== ==========================================================
 Target                           Result
@@ -43,12 +82,17 @@ Target                           Result
 ``synth-tile``, ``synth-top``    netlist of each level
 ``floorplan-tile`` to            tile database after each stage
 ``final-tile``
-``gds-tile``, ``views-tile``     the tile's GDS, LEF and Liberty views
-``floorplan-top``,               top database after floorplan and placement, and the
-``place-top``,                   band's busiest cut from global routing
-``congestion-top``
+``gds-tile``, ``views-tile``,    the tile's GDS, and the LEF and Liberty views that the
+``views-tile-typical``           cluster's flow reads
+``floorplan-top`` to             top database after each stage, and the top's GDS with the
+``final-top``, ``gds-top``       tiles' layouts merged
+``congestion-top``               the band's busiest cut from global routing after placement
+``handoff``, ``handoff-tile``,   the hand-off folders of both levels, or of one
+``handoff-top``
+``check-views``                  pins and nets of the hand-off views against each netlist
 ``check-floorplan``,             the tile's floorplan and scan check, and the check that
-``check-withdrawn``              no build output holds the withdrawn memory shape
+``check-withdrawn``              no build output or hand-off view holds the withdrawn
+                                 memory shape
 ``equiv-tile``, ``equiv-top``    equivalence of each level's last netlist with the RTL
 ``sim-xcheck``,                  four-state testbench runs from reset and from random
 ``sim-random-start``             start states
