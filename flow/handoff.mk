@@ -5,8 +5,7 @@ HANDOFF_FLAGS = -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# final database folder of each level; another copy of one can be named on the
-# command line (HANDOFF_TOP_FROM=DIR)
+# final database folder of each level, or a kept copy named on the command line
 HANDOFF_TILE_FROM ?= $(TILE_DIR)
 HANDOFF_TOP_FROM ?= $(CLUSTER_DIR)
 
