@@ -69,6 +69,36 @@ table as it stood at some point of that window (the reference current when
 the lookup is taken, or one recorded before its barrier); an answer that
 mixes two layouts, from a node or result value written again without a fence
 while a lookup can still reach it, stops the generator with a ModelError.
+
+Port schedule
+-------------
+
+A case may also hold ports.hex, which the testbench plays cycle by cycle once
+the cluster is idle after the configuration beats of phase 0. Its first line
+holds the number of cycles that follow in bits 31:0 and the first beat that
+the schedule offers in bits 63:32. Each later line, 22 hex digits, describes
+the cycle that ends at one clock edge:
+
+========== ==============================================================
+Bits        Field
+========== ==============================================================
+85          the offered words are taken at the edge
+84:83       key_ready at the edge: 0 low, 1 high, 2 left to the cluster
+82:81       offer: 0 none, 1 the next beat of the stream, 2 the word in
+            bits 79:0 alone (a word that is never taken), 3 the next beat
+            in this and the following cycles until it is taken, after
+            which the schedule resumes
+80          rst_n
+79:0        the word of offer 2, else 0
+========== ==============================================================
+
+key_ready and the taken bit come from the reset rules of the reference
+model, and offers 1 and 2 are made only where those rules decide the take.
+Every beat of the stream after the configuration is offered until it is
+taken. A beat that follows a packet is offered with code 3, because the
+packet holds the stream for a time that the rules do not give. The resets of
+the schedule are resets of the case, so table masks return to 0 and the
+expected results follow.
 """
 
 import argparse
@@ -85,8 +115,8 @@ from model.lpm_model import (  # noqa: E402
     LANES, LAST_LEVEL, OP_LOG_CAPTURE, OP_LOG_CLEAR, OP_LOG_READ, TABLES,
     EccLog, Image, ModelError, Prefix, TrieNode, beat_hex, compile_lane, decode,
     fence_beat, find_node, frame_order, frame_write_beat, internal_bit, key_word, level_of,
-    log_beat, mask_write_beat, node_write_beats, packet, popcount, reference_lookup,
-    result_word, ring_frame, walk, write_results)
+    log_beat, mask_write_beat, node_write_beats, packet, popcount, ready_at_edges, reference_lookup,
+    result_word, ring_frame, taken_at_edges, walk, write_results)
 
 REFERENCE_RING = list(range(8))
 
@@ -111,6 +141,8 @@ class Case:
         self.masks = [0] * LANES
         self.node_writes = [0]
         self.tables = {}
+        self.ports = None
+        self.first_port_beat = 0
 
     # stream construction
 
@@ -885,6 +917,68 @@ def case_reset():
     return case
 
 
+def port_schedule(case, cycles, refused):
+    """Port lines from (rst_n, offer) cycles. Offer 1 and 3 take the next stream beat, offer 2 offers refused."""
+    rst_n = [level for level, _ in cycles]
+    offers = [offer for _, offer in cycles]
+    ready = ready_at_edges(rst_n)
+    taken = taken_at_edges(rst_n, [offer in (1, 2) for offer in offers], ready)
+    lines = []
+    for level, offer, high, take in zip(rst_n, offers, ready, taken):
+        if offer == 3 and (not level or high is not None):
+            raise ModelError("a beat offered until taken before the reset rules leave key_ready to the cluster")
+        if offer in (1, 2) and take is None:
+            raise ModelError("a beat is offered where queue room decides whether it is taken")
+        if offer == 2 and take:
+            raise ModelError("the refused word would be taken")
+        word = refused if offer == 2 else 0
+        code = 2 if high is None else high
+        lines.append(int(bool(take)) << 85 | code << 83 | offer << 81 | level << 80 | word)
+    case.ports = lines
+    return sum(1 for offer, take in zip(offers, taken) if offer == 3 or offer == 1 and take)
+
+
+def case_reset_ports():
+    case = Case("reset_ports", 19, "Resets of an idle cluster played cycle by cycle from ports.hex: a word "
+                "offered in the cycle in which rst_n falls, beats offered from the first cycle after a "
+                "reset, a long reset, a reset that drops a lookup in flight, and a lookup after a reset "
+                "with no mask written.")
+    rng = case.rng
+    tables = {5: base_prefixes(rng, medium=6, deep=2)}
+    case.configure([REFERENCE_RING] * LANES, {1: [5]}, tables)
+    case.first_port_beat = len(case.beats)
+
+    def in_port_reset():
+        case.ops.append(Op("reset"))
+        case.masks = [0] * LANES
+
+    in_port_reset()
+    case.mask(1, 1 << 5)
+    case.lookup_beat(1, (5, make_key(rng, tables[5])))
+    in_port_reset()
+    case.mask(1, 1 << 5)
+    case.lookup_beat(3, (5, make_key(rng, tables[5])), (5, make_key(rng, tables[5])))
+    in_port_reset()
+    case.lookup_beat(2, (5, make_key(rng, tables[5])))
+    refused = key_word(5, 0xFFF, make_key(rng, tables[5]))
+    if any((word >> 64 & 0xFFF) == 0xFFF for _, word, _ in case.beats):
+        raise ModelError("the refused word's tag is in use")
+
+    drain = [(1, 0)] * 400
+    cycles = [(1, 0)] * 16
+    # minimum reset with the refused word as rst_n falls, then the mask from the cycle after R
+    cycles += [(0, 2)] + [(0, 1)] * 7 + [(1, 1)] * 6
+    # a lookup, in flight when a long reset starts
+    cycles += [(1, 0)] * 64 + [(1, 3)] + [(1, 0)] * 10
+    cycles += [(0, 0)] * 20 + [(1, 0)] * 2 + [(1, 1)] * 4
+    cycles += [(1, 0)] * 64 + [(1, 3)] + drain
+    # a lookup with every mask reset, offered at E1, withdrawn, and offered again at E5
+    cycles += [(0, 0)] * 8 + [(1, 1)] + [(1, 0)] * 3 + [(1, 1)] * 2 + drain
+    if port_schedule(case, cycles, refused) != len(case.beats) - case.first_port_beat:
+        raise ModelError("the port schedule does not take every beat")
+    return case
+
+
 def case_wake():
     case = Case("wake", 15, "Node writes and log reads to every lane of every tile while all are idle "
                 "after reset, then one lookup in each lane.")
@@ -1254,6 +1348,7 @@ CASES = {
     "ecc": case_ecc,
     "config": case_config,
     "reset": case_reset,
+    "reset_ports": case_reset_ports,
     "wake": case_wake,
     "banks": case_banks,
 }
@@ -1302,6 +1397,10 @@ def write_case(case, root):
         sizes.append((len(stream), len(expect), case.node_writes[phase],
                       sum(1 for op in ops if op.kind == "lookup"),
                       sum(1 for w in words if len(w) > 1)))
+    if case.ports is not None:
+        with open(os.path.join(folder, "ports.hex"), "w") as handle:
+            handle.write(f"{case.first_port_beat << 32 | len(case.ports):022x}\n")
+            handle.write("".join(f"{line:022x}\n" for line in case.ports))
     with open(os.path.join(folder, "README"), "w") as handle:
         handle.write(case.summary + "\n")
         handle.write("Generated by the reference model's generator (python3 -m model.generate), not edited by hand.\n")

@@ -677,3 +677,71 @@ def result_word(lane, code, tag, value):
 def beat_hex(beat):
     valid, word0, word1 = beat
     return f"{valid << 160 | word1 << 80 | word0:041x}"
+
+
+# reset at the ports
+
+RESET_EDGES = 8
+READY_EDGE = 5
+
+
+def reset_edges(rst_n):
+    """(R, E1) of every reset in a list of rst_n samples, one a rising edge. E1 is None while rst_n is low."""
+    resets = []
+    for edge, level in enumerate(rst_n):
+        if not level and (edge == 0 or rst_n[edge - 1]):
+            resets.append([edge, None])
+        elif level and resets and resets[-1][1] is None:
+            resets[-1][1] = edge
+    for start, release in resets:
+        if release is not None and release - start < RESET_EDGES:
+            raise ModelError(f"reset at edge {start} is {release - start} edges long, below {RESET_EDGES}")
+    return [tuple(r) for r in resets]
+
+
+def ready_at_edges(rst_n):
+    """key_ready in the cycle ending at each edge: 0, 1, or None where the cluster's state decides.
+
+    It is None before the first reset, from E7 on, where queue room decides,
+    and at R, where the value registered at the edge before stands, unless
+    that edge falls between an earlier reset and its E5."""
+    reset_edges(rst_n)
+    ready = [None] * len(rst_n)
+    low = 0
+    high = None
+    for edge, level in enumerate(rst_n):
+        if low:
+            ready[edge] = 0
+        elif high is not None and high < READY_EDGE:
+            ready[edge] = 0
+        elif high == READY_EDGE:
+            ready[edge] = 1
+        if level:
+            low = 0
+            high = None if high is None else high + 1
+        else:
+            low += 1
+            high = 0
+    return ready
+
+
+def taken_at_edges(rst_n, offered, ready=None):
+    """Whether the words offered at each edge are taken: True, False, or None where key_ready is the cluster's."""
+    if ready is None:
+        ready = ready_at_edges(rst_n)
+    taken = []
+    for level, offer, high in zip(rst_n, offered, ready):
+        if not offer or not level:
+            taken.append(False)
+        elif high is None:
+            taken.append(None)
+        else:
+            taken.append(bool(high))
+    return taken
+
+
+def result_kept(rst_n, taken_edge, shown_edge):
+    """A result shown at shown_edge for a word taken at taken_edge leaves unless a reset starts between them.
+
+    A result shown at R itself leaves."""
+    return all(not taken_edge < start < shown_edge for start, _ in reset_edges(rst_n))

@@ -12,8 +12,8 @@ from model.lpm_model import (  # noqa: E402
     CODE_ERROR, CODE_HIT, CODE_MISS, DATA_MASK, DATA_POSITION, ERROR_MISROUTE,
     ERROR_UNCORRECTABLE, EVENT_CORRECTED, EVENT_MISROUTE, EVENT_UNCORRECTABLE,
     CapacityError, EccLog, FrameError, Image, ModelError, Prefix, TrieNode, check_entry, compile_lane,
-    decode, encode, find_node, frame_order, image_walk, plant_double, plant_single,
-    reference_lookup, ring_entry, ring_frame, syndrome_of_flips)
+    decode, encode, find_node, frame_order, image_walk, plant_double, plant_single, ready_at_edges,
+    reference_lookup, reset_edges, result_kept, ring_entry, ring_frame, syndrome_of_flips, taken_at_edges)
 
 
 def random_prefixes(rng, count, lengths=None):
@@ -288,6 +288,72 @@ class Log(unittest.TestCase):
             log.record(Event(0, 0, EVENT_UNCORRECTABLE, 0, 0, 3))
         log.capture()
         self.assertEqual(log.read(1), 32767)
+
+
+class ResetPorts(unittest.TestCase):
+    def test_power_up(self):
+        rst_n = [0] * 8 + [1] * 8
+        self.assertEqual(reset_edges(rst_n), [(0, 8)])
+        self.assertEqual(ready_at_edges(rst_n), [None] + [0] * 12 + [1, None, None])
+
+    def test_ready_rises_at_sixth_edge(self):
+        rst_n = [1] * 3 + [0] * 10 + [1] * 9
+        ready = ready_at_edges(rst_n)
+        self.assertEqual(ready[:4], [None] * 4)
+        self.assertEqual(ready[4:18], [0] * 14)
+        self.assertEqual(ready[18], 1)
+        self.assertEqual(ready[19:], [None] * 3)
+
+    def test_word_at_reset_edge_refused(self):
+        rst_n = [1, 1] + [0] * 8 + [1] * 7
+        taken = taken_at_edges(rst_n, [True] * len(rst_n), [1] * len(rst_n))
+        self.assertEqual(taken[:2], [True, True])
+        self.assertFalse(any(taken[2:10]))
+        taken = taken_at_edges(rst_n, [True] * len(rst_n))
+        self.assertEqual(taken[:2], [None, None])
+        self.assertEqual(taken.index(True), 15)
+
+    def test_offer_from_first_cycle_after_reset(self):
+        rst_n = [0] * 8 + [1] * 10
+        offered = [False] * 8 + [True] + [False] * 3 + [True] * 6
+        taken = taken_at_edges(rst_n, offered)
+        self.assertEqual([edge for edge, take in enumerate(taken) if take], [13])
+        self.assertEqual(taken[14:], [None] * 4)
+
+    def test_reset_again_before_ready(self):
+        rst_n = [0] * 8 + [1] * 3 + [0] * 8 + [1] * 6
+        self.assertEqual(reset_edges(rst_n), [(0, 8), (11, 19)])
+        ready = ready_at_edges(rst_n)
+        self.assertNotIn(1, ready[:24])
+        self.assertEqual(ready[11], 0)
+        self.assertEqual(ready[24], 1)
+
+    def test_short_reset_rejected(self):
+        with self.assertRaises(ModelError):
+            reset_edges([1] + [0] * 7 + [1])
+        self.assertEqual(reset_edges([1] + [0] * 7), [(1, None)])
+
+    def test_in_flight_dropped(self):
+        rst_n = [1] * 20 + [0] * 8 + [1] * 10
+        self.assertTrue(result_kept(rst_n, 5, 19))
+        self.assertTrue(result_kept(rst_n, 5, 20))
+        self.assertFalse(result_kept(rst_n, 5, 21))
+        self.assertFalse(result_kept(rst_n, 5, 36))
+        self.assertTrue(result_kept(rst_n, 33, 36))
+
+    def test_port_schedule(self):
+        case = generate.case_reset_ports()
+        lines = case.ports
+        takes = [edge for edge, line in enumerate(lines) if line >> 85 & 1]
+        self.assertEqual(len(takes), 3)
+        refused = [line for line in lines if line >> 81 & 3 == 2]
+        self.assertEqual(len(refused), 1)
+        self.assertEqual(refused[0] >> 80 & 1, 0)
+        self.assertEqual(refused[0] >> 64 & 0xFFF, 0xFFF)
+        for edge in takes:
+            self.assertEqual(lines[edge] >> 83 & 3, 1)
+            self.assertTrue(all(lines[edge - k] >> 80 & 1 for k in range(6)))
+            self.assertEqual(lines[edge - 6] >> 80 & 1, 0)
 
 
 class Generator(unittest.TestCase):
