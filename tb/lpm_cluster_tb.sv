@@ -7,6 +7,8 @@ module lpm_cluster_tb;
   localparam int MAX_REQUESTS = 1 << 17;
   localparam int MAX_RESULTS = 1 << 17;
   localparam int RESET_CYCLES = 8;
+  localparam int READY_EDGE = 5;
+  localparam int MAX_PORT_EDGES = 4096;
   localparam int SLOTS_PER_LOOKUP = 16;
   localparam int FRAME_CYCLES = 128;
   localparam int NODE_WRITE_STALL_LIMIT = 160;
@@ -123,10 +125,9 @@ module lpm_cluster_tb;
   int by_tag [4096][$];
   int by_lane [4][$];
   bit lost_tag [4096];
+  bit refused_tag [4096];
   int outstanding = 0;
   longint last_take = 0;
-  bit in_reset = 1'b0;
-  bit reset_seen = 1'b0;
 
   // result log for throughput
   longint result_cycle [MAX_RESULTS];
@@ -260,6 +261,10 @@ module lpm_cluster_tb;
     int request;
     int lane;
     tag = word[26:15];
+    if (refused_tag[tag]) begin
+      fail($sformatf("word %0d: result for the word offered as rst_n fell (%s)", position, describe({3'd0, word})));
+      return;
+    end
     if (by_tag[tag].size() == 0) begin
       if (lost_tag[tag])
         fail($sformatf("word %0d: result for a lookup lost to the reset (%s)", position, describe({3'd0, word})));
@@ -295,8 +300,8 @@ module lpm_cluster_tb;
     result_total++;
   endfunction
 
-  // lookups in flight when reset is asserted are dropped
-  function automatic void drop_in_flight();
+  // lookups whose results have not left by R are dropped
+  function automatic int drop_in_flight();
     int dropped;
     dropped = 0;
     for (int r = 0; r < request_count; r++)
@@ -310,19 +315,42 @@ module lpm_cluster_tb;
     foreach (by_lane[l])
       by_lane[l].delete();
     outstanding = 0;
-    $display("%s cycle %0d: reset asserted, %0d requests in flight dropped", test_name, cycle, dropped);
+    return dropped;
   endfunction
 
   // inputs change on the falling edge and everything is sampled here on the
   // rising edge, so the testbench never races the design's registers
   int offer_request [2] = '{-1, -1};
   bit took = 1'b0;
+  bit ready_sampled = 1'b0;
   longint offered_cycles = 0;
   longint refused_cycles = 0;
-  longint reset_release = -1;
+
+  // reset at the ports: R is the first edge with rst_n sampled low, E1 the
+  // first one after it with rst_n high again
+  int resets = 0;
+  int low_edges = 0;
+  int high_edges = 0;
+  bit taken_since_reset = 1'b0;
+  int results_at_reset = 0;
+  int dropped_at_reset = 0;
+
+  // outputs as registered before the testbench pulled rst_n low
+  logic fall_ready;
+  logic [1:0] fall_valid;
+  logic [57:0] fall_data;
+
+  function automatic void take_results();
+    for (int w = 0; w < 2; w++)
+      if (result_valid[w] === 1'b1)
+        take_result(result_data[29*w +: 29], w);
+  endfunction
 
   always @(posedge clk) begin
+    bit no_take;
     cycle++;
+    ready_sampled = key_ready === 1'b1;
+    no_take = !taken_since_reset;
     took = key_valid != 2'b00 && key_ready === 1'b1 && rst_n === 1'b1;
     if (key_valid != 2'b00 && rst_n === 1'b1) begin
       offered_cycles++;
@@ -331,26 +359,59 @@ module lpm_cluster_tb;
     end
     if (took) begin
       last_take = cycle;
+      taken_since_reset = 1'b1;
       for (int w = 0; w < 2; w++)
         if (key_valid[w])
           issue(offer_request[w]);
     end
+
     if (rst_n !== 1'b1) begin
-      if (!in_reset && reset_seen)
-        drop_in_flight();
-      in_reset = 1'b1;
-      reset_seen = 1'b1;
-    end else begin
-      if (in_reset)
-        reset_release = cycle;
-      if (reset_release >= 0 && key_ready === 1'b1) begin
-        $display("%s: key_ready rose %0d cycles after rst_n", test_name, cycle - reset_release);
-        reset_release = -1;
+      if (low_edges == 0) begin
+        // R: the outputs of the cycle are registered values, and a result shown
+        // in it leaves. before the first R after power-up they are unknown
+        if (resets > 0) begin
+          if (key_ready !== fall_ready || result_valid !== fall_valid ||
+              (fall_valid != 2'b00 && result_data !== fall_data))
+            fail($sformatf("outputs changed in the cycle in which rst_n fell: key_ready %b to %b, result_valid %b to %b",
+                           fall_ready, key_ready, fall_valid, result_valid));
+          results_at_reset = int'(result_valid[0] === 1'b1) + int'(result_valid[1] === 1'b1);
+          take_results();
+          dropped_at_reset = drop_in_flight();
+        end
+        resets++;
+      end else begin
+        if (key_ready !== 1'b0)
+          fail($sformatf("key_ready %b at edge %0d after R", key_ready, low_edges));
+        if (result_valid !== 2'b00)
+          fail($sformatf("result_valid %b at edge %0d after R", result_valid, low_edges));
       end
-      in_reset = 1'b0;
-      for (int w = 0; w < 2; w++)
-        if (result_valid[w] === 1'b1)
-          take_result(result_data[29*w +: 29], w);
+      low_edges++;
+      high_edges = 0;
+      taken_since_reset = 1'b0;
+    end else begin
+      if (low_edges > 0) begin
+        if (low_edges < RESET_CYCLES)
+          fail($sformatf("reset of %0d edges, below the minimum of %0d", low_edges, RESET_CYCLES));
+        if (resets > 1)
+          $display("%s cycle %0d: reset of %0d edges, %0d results taken at R, %0d requests in flight dropped",
+                   test_name, cycle, low_edges, results_at_reset, dropped_at_reset);
+      end
+      low_edges = 0;
+      if (resets > 0 && high_edges <= READY_EDGE)
+        high_edges++;
+      if (resets > 0 && high_edges <= READY_EDGE && key_ready !== 1'b0)
+        fail($sformatf("key_ready %b at E%0d, low until E%0d", key_ready, high_edges, READY_EDGE));
+      if (resets > 0 && high_edges == READY_EDGE + 1) begin
+        if (key_ready === 1'b1)
+          $display("%s: key_ready rose %0d cycles after rst_n", test_name, READY_EDGE);
+        else
+          fail($sformatf("key_ready %b at E%0d, the first edge that takes a word after a reset", key_ready,
+                         READY_EDGE + 1));
+        high_edges++;
+      end
+      if (resets > 0 && no_take && result_valid !== 2'b00)
+        fail($sformatf("result_valid %b after the reset before any word was taken", result_valid));
+      take_results();
     end
     if (cycle > max_cycles && !finished) begin
       fail($sformatf("watchdog: no end after %0d cycles", max_cycles));
@@ -359,13 +420,10 @@ module lpm_cluster_tb;
   end
 
   // port rules
-  a_reset_quiet: assert property (@(posedge clk) rst_n !== 1'b1 |-> key_ready === 1'b0 && result_valid === 2'b00)
-    else fail($sformatf("key_ready %b result_valid %b while rst_n is low", key_ready, result_valid));
-
   a_word1_alone: assert property (@(posedge clk) result_valid !== 2'b10)
     else fail("result on word 1 alone");
 
-  a_known: assert property (@(posedge clk) !$isunknown({key_ready, result_valid}))
+  a_known: assert property (@(posedge clk) resets > 0 |-> !$isunknown({key_ready, result_valid}))
     else fail($sformatf("key_ready %b result_valid %b unknown", key_ready, result_valid));
 
   a_result_known: assert property (@(posedge clk) result_valid[0] === 1'b1 |-> !$isunknown(result_data[28:0]))
@@ -607,8 +665,15 @@ module lpm_cluster_tb;
     end
   endtask
 
-  task automatic apply_reset(int cycles);
+  task automatic fall_reset();
+    fall_ready = key_ready;
+    fall_valid = result_valid;
+    fall_data = result_data;
     rst_n = 1'b0;
+  endtask
+
+  task automatic apply_reset(int cycles);
+    fall_reset();
     for (int i = 0; i < cycles; i++)
       @(negedge clk);
     rst_n = 1'b1;
@@ -712,19 +777,22 @@ module lpm_cluster_tb;
       fail($sformatf("%0d lookups per 1000 clocks, outside %0d to %0d", rate, low, high));
   endtask
 
-  // phases are separated by a reset of the minimum length. in the reset run it
+  // phases are separated by a reset of the minimum length. in the reset runs it
   // lands in mid-traffic, right after the last beat of the phase (or beat
-  // +reset_beat) is taken, and lookups still in flight are dropped. other runs
+  // +reset_beat) is taken, and lookups still in flight are dropped. the
+  // reset_result run pulls rst_n low in a cycle that shows a result. other runs
   // drain first. the next phase is offered while rst_n is low and from the
   // first cycle after it rises
   task automatic run_phases();
     int stop_beat;
     bit taken;
+    bit mid_traffic;
+    mid_traffic = test_name == "reset" || test_name == "reset_result";
     for (int p = 0; p < phases && !finished; p++) begin
       if (p == 0)
         load_phase(0);
       stop_beat = beat_count;
-      if (test_name == "reset" && p == 0 && reset_beat >= 0 && reset_beat < beat_count)
+      if (mid_traffic && p == 0 && reset_beat >= 0 && reset_beat < beat_count)
         stop_beat = reset_beat;
       stream(0, stop_beat);
       if (p + 1 == phases) begin
@@ -732,19 +800,95 @@ module lpm_cluster_tb;
         break;
       end
 
-      if (test_name != "reset")
+      if (!mid_traffic)
         wait_drain($sformatf("%s phase %0d", case_name, p));
       else if (outstanding == 0)
         fail("reset: no lookup in flight when the reset was asserted");
+      if (test_name == "reset_result")
+        while (result_valid !== 2'b11 && outstanding > 1 && !finished)
+          clock_idle(1);
       load_phase(p + 1);
-      rst_n = 1'b0;
+      fall_reset();
       for (int i = 0; i < RESET_CYCLES; i++) begin
         clock_offer(beat_data[0][161:160], beat_data[0][159:0], -1, -1, taken);
         if (taken)
           fail("word taken while rst_n is low");
       end
       rst_n = 1'b1;
+      if (test_name == "reset_result" && results_at_reset != 2)
+        fail($sformatf("reset_result: %0d results taken at R, 2 expected", results_at_reset));
     end
+  endtask
+
+  // port schedule of the reference model, played once the configuration has
+  // drained; the beats after the configuration are offered where it says
+  logic [87:0] port_line [MAX_PORT_EDGES + 1];
+
+  task automatic run_ports();
+    int edges;
+    int first;
+    int next;
+    load_phase(0);
+    $readmemh({case_dir, "/ports.hex"}, port_line);
+    edges = int'(port_line[0][31:0]);
+    first = int'(port_line[0][63:32]);
+    if (edges <= 0 || edges > MAX_PORT_EDGES || first <= 0 || first >= beat_count) begin
+      fail($sformatf("ports.hex of %s gives %0d cycles from beat %0d", case_name, edges, first));
+      return;
+    end
+    stream(0, first);
+    wait_drain("configuration");
+    clock_idle(64);
+    next = first;
+    for (int e = 1; e <= edges && !finished; e++) begin
+      logic [87:0] line;
+      line = port_line[e];
+      if (line[82:81] == 2'd3) begin
+        if (next >= beat_count) begin
+          fail($sformatf("ports line %0d offers a beat past the end of the stream", e));
+          return;
+        end
+        send_beat(next, 2'b11);
+        next++;
+        continue;
+      end
+      if (line[80] === 1'b0 && rst_n === 1'b1)
+        fall_reset();
+      else
+        rst_n = line[80];
+      case (line[82:81])
+        2'd1: begin
+          if (next >= beat_count) begin
+            fail($sformatf("ports line %0d offers a beat past the end of the stream", e));
+            return;
+          end
+          key_valid = beat_data[next][161:160];
+          key_data = beat_data[next][159:0];
+          offer_request = '{beat_request[next][0], beat_request[next][1]};
+        end
+        2'd2: begin
+          key_valid = 2'b01;
+          key_data = {80'd0, line[79:0]};
+          offer_request = '{-1, -1};
+          refused_tag[line[75:64]] = 1'b1;
+        end
+        default: idle_inputs();
+      endcase
+      @(negedge clk);
+      if (line[84:83] != 2'd2 && ready_sampled != line[83])
+        fail($sformatf("ports line %0d: key_ready %b, the model gives %b", e, ready_sampled, line[83]));
+      if (line[82:81] == 2'd2 && !ready_sampled)
+        fail($sformatf("ports line %0d: key_ready low where the word is offered as rst_n falls", e));
+      if (line[82:81] != 2'd0 && took != line[85])
+        fail($sformatf("ports line %0d: words %s, the model has them %s", e, took ? "taken" : "not taken",
+                       line[85] ? "taken" : "not taken"));
+      if (took && line[82:81] == 2'd1)
+        next++;
+    end
+    idle_inputs();
+    if (next != beat_count)
+      fail($sformatf("ports: %0d of %0d beats taken", next - first, beat_count - first));
+    wait_drain("ports");
   endtask
 
   initial begin
@@ -752,8 +896,12 @@ module lpm_cluster_tb;
     case_name = test_name;
     if (test_name == "stalls")
       case_name = "workload";
-    if (test_name == "reset")
+    if (test_name == "reset" || test_name == "reset_result")
       phases = 2;
+    if (test_name == "reset_result") begin
+      case_name = "reset";
+      reset_beat = 900;
+    end
     if (test_name == "stalls")
       pace = PACE_RANDOM;
     if (test_name == "wake")
@@ -778,6 +926,7 @@ module lpm_cluster_tb;
       "all_tables": run_rate(844, 2000);
       "one_lane": run_rate(450, 505);
       "schedule": run_rate(844, 2000);
+      "reset_ports": run_ports();
       default: run_phases();
     endcase
 
