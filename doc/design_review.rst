@@ -5,7 +5,7 @@ The requirements and the plan were reviewed before design work by readers
 who had no part in the plan. They worked concrete cases through ordinary
 operation, limits and mode changes, and the timing, area, routing and power
 budgets, and reported only faults that they could show with a failing case.
-Findings R1 to R13 came from that review, and C1 and C2 are two later cases
+Findings R1 to R13 came from that review, and C1 to C3 are later cases
 against the fixed plan. Each fix is part of the Specification and the
 Interface document. The last column names the testbench runs, model tests
 and run records that cover each fix.
@@ -133,3 +133,16 @@ and run records that cover each fix.
      - testbench run ``schedule``: tables 13 and 14 admitted by no lane, one
        word in ten names them, and the rate must stay within 844 to 2,000
        (1,678 measured, 2,000 without them)
+   * - C3
+     - ``rst_n`` had combinational paths to ``key_ready`` and
+       ``result_valid`` (feed-through arcs in the top's timing model, and
+       83 ps inside the block between abutting neighbours).
+     - moderate
+     - Both outputs come straight from registers that take ``rst_n`` at
+       their inputs.
+     - testbench runs ``reset`` (in mid-traffic, minimum length, results
+       shown at R), ``reset_result`` (a reset in a cycle that shows two
+       results) and ``reset_ports`` (the reference model's port schedule: a
+       word offered as ``rst_n`` falls, offers from E1, a long reset and a
+       reset that drops a lookup in flight), each also from random start
+       states; ``model/test_model.py``, class ``ResetPorts``
