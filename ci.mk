@@ -2,9 +2,15 @@ SIGNOFF ?= signoff
 CI_CORES := 6
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks ci-equiv model-test cases
+.PHONY: ci ci-parts ci-model ci-function ci-flow ci-early ci-checks ci-equiv model-test cases
 
-ci: ci-model ci-function ci-flow ci-early ci-checks ci-equiv
+# two jobs, so that the function checks (six cores) run beside the flow (eight threads)
+CI_JOBS := 2
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
+
+ci-parts: ci-model ci-function ci-flow ci-early ci-checks ci-equiv
 
 # reference model
 
