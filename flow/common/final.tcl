@@ -1,6 +1,10 @@
 set corners {slow fast}
 source flow/common/setup.tcl
-read_stage 5_route
+
+# A level with a stage after the detailed route names it in ROUTED_STAGE.
+set routed_stage 5_route
+if {[info exists ::env(ROUTED_STAGE)]} { set routed_stage $::env(ROUTED_STAGE) }
+read_stage $routed_stage
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
@@ -20,8 +24,8 @@ report_clock_figures 6_final
 
 # routing figures for the flow check
 set drc 0
-if {[file exists $build_dir/5_route.drc.rpt]} {
-    set report [open $build_dir/5_route.drc.rpt]
+if {[file exists $build_dir/$routed_stage.drc.rpt]} {
+    set report [open $build_dir/$routed_stage.drc.rpt]
     set drc [regexp -all {violation type:} [read $report]]
     close $report
 }
