@@ -59,11 +59,12 @@ cluster-picture:
 
 # clock tree, global route, detailed route and final database
 
-.PHONY: cts-top grt-top route-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 
 cts-top: $(CLUSTER_DIR)/4_cts.odb
 grt-top: $(CLUSTER_DIR)/5_1_grt.odb
 route-top: $(CLUSTER_DIR)/5_route.odb
+eco-top: $(CLUSTER_DIR)/5_3_eco.odb
 final-top: $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.func.summary $(CLUSTER_DIR)/6_final.shift.summary
 gds-top: $(CLUSTER_DIR)/6_final.gds
 
@@ -81,9 +82,14 @@ $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_DIR)/5_1_grt.odb $(CLUSTER_SETUP) $(CLUSTE
 	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/5_route.log flow/$(TOP)/detail_route.tcl
 	$(MAKE) --no-print-directory cluster-picture STAGE=5_route
 
-$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/common/final.tcl \
+# slew and load limits of both modes mended on the extracted routed top
+$(CLUSTER_DIR)/5_3_eco.odb: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/$(TOP)/eco.tcl \
+    constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/5_3_eco.log flow/$(TOP)/eco.tcl
+
+$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_3_eco.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/common/final.tcl \
     constraints/$(TOP).func.sdc
-	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/6_final.log flow/common/final.tcl
+	ROUTED_STAGE=5_3_eco LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/6_final.log flow/common/final.tcl
 	$(MAKE) --no-print-directory cluster-picture STAGE=6_final
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) STAGE=6_final BUILD_DIR=$(CLUSTER_DIR) \
 	  $(OPENROAD) -exit -no_splash flow/$(TOP)/routed_picture.tcl > $(CLUSTER_DIR)/6_final_routed_picture.log 2>&1
