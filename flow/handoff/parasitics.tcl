@@ -1,9 +1,9 @@
 source flow/common/setup.tcl
 read_db $build_dir/6_final.odb
 
-# The technology LEF gives the cuts no resistance, so a database that does not
-# carry the platform's via resistances is extracted with every via at 0 ohm.
-# They are set here whatever stage wrote the database (setRC.tcl gives kohm).
+# The technology LEF gives the cuts no resistance, and an extraction that takes
+# them from the database would count every via as 0 ohm. They are set here
+# whatever stage wrote the database (setRC.tcl gives kohm).
 set rc_file [open $platform/setRC.tcl]
 set rc_text [read $rc_file]
 close $rc_file
