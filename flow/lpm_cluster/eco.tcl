@@ -74,6 +74,32 @@ proc worst_slacks {} {
     return $slacks
 }
 
+# Register inputs whose hold slack at either corner, in the functional mode,
+# is below the margin. Shift mode has the same port constraints for hold.
+proc hold_endpoints {} {
+    set found {}
+    foreach corner $::corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $::route_hold_margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name $pin]
+            if {[lsearch -exact $found $name] < 0} { lappend found $name }
+        }
+    }
+    return $found
+}
+
+# worst slack of one endpoint over both corners
+proc endpoint_slack {pin side} {
+    set worst 1e9
+    foreach corner $::corners {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -to [get_pins $pin]] 0]
+        if {$path ne ""} { set worst [expr {min($worst, [get_property $path slack])}] }
+    }
+    return $worst
+}
+
 # pins to repair, and worst slacks, in both modes
 extract_routed
 set targets {}
@@ -90,6 +116,7 @@ foreach mode {func shift} {
     }
 }
 load_mode func
+set hold_pins [hold_endpoints]
 foreach mode {func shift} {
     puts [format "eco slack %-5s before setup slow %s hold slow %s setup fast %s hold fast %s" $mode \
         {*}[dict get $slacks_before $mode]]
@@ -100,7 +127,13 @@ dict for {pin row} $targets {
     puts [format "eco before: %-60s %-16s limit %.1f value %.1f" $pin $kind $limit $value]
 }
 
-if {[dict size $targets] == 0} {
+puts "eco: [llength $hold_pins] register inputs below the hold margin of $route_hold_margin ps"
+foreach pin $hold_pins {
+    puts [format "eco before: %-60s hold slack %.1f setup slack %.1f" $pin [endpoint_slack $pin min] \
+        [endpoint_slack $pin max]]
+}
+
+if {[dict size $targets] == 0 && [llength $hold_pins] == 0} {
     puts "eco: nothing to repair, 5_route is written unchanged as 5_3_eco"
     if {[file exists $build_dir/5_route.drc.rpt]} {
         file copy -force $build_dir/5_route.drc.rpt $build_dir/5_3_eco.drc.rpt
@@ -185,6 +218,28 @@ if {[llength $left]} {
     }
     load_mode func
 }
+
+# Hold repair on the routed top left a few register inputs fed straight from
+# the key ports below its margin (RSZ-0066), while their setup slack was
+# about 200 ps. Each such input gets delay buffers right ahead of its pin,
+# one at a time, as long as its setup slack stays above the margin.
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_limit 8
+set eco_hold_setup_reserve 40
+set hold_buffers 0
+foreach pin $hold_pins {
+    for {set count 0} {$count < $eco_hold_buffer_limit} {incr count} {
+        if {[endpoint_slack $pin min] >= $route_hold_margin} break
+        if {[endpoint_slack $pin max] < $route_setup_margin + $eco_hold_setup_reserve} {
+            puts "eco: $pin keeps its hold miss, since setup has no room for another buffer"
+            break
+        }
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $eco_hold_buffer -buffer_name eco_hold \
+            -net_name eco_hold
+        incr hold_buffers
+    }
+}
+puts "eco: $hold_buffers hold buffers inserted"
 
 # Only new and resized cells move. The others are locked for the
 # legalization and given their own status back after it.
@@ -272,6 +327,10 @@ foreach mode {func shift} {
     }
     puts "eco: $mode, [llength $left_after($mode)] pins left within the margin"
     foreach row $left_after($mode) { puts "eco left: $row" }
+}
+foreach pin $hold_pins {
+    puts [format "eco after:  %-60s hold slack %.1f setup slack %.1f" $pin [endpoint_slack $pin min] \
+        [endpoint_slack $pin max]]
 }
 
 write_stage 5_3_eco
