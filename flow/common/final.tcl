@@ -19,6 +19,13 @@ write_spef $build_dir/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds when it is read. Read before the extraction, it took
+# that register from estimated wires, and the top's report showed output
+# paths 29 ps worse than the same layout timed per mode.
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 report_stage 6_final
 report_clock_figures 6_final
 
