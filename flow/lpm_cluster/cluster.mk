@@ -32,7 +32,7 @@ $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/synth.v constraints/$(TOP).func.s
 	$(MAKE) --no-print-directory cluster-picture STAGE=2_floorplan
 
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) \
-    flow/common/place.tcl flow/common/scan.tcl flow/$(TOP)/scan.tcl flow/$(TOP)/direct_paths.tcl \
+    flow/common/place.tcl flow/common/scan.tcl flow/$(TOP)/scan.tcl \
     flow/$(TOP)/release_fences.tcl \
     flow/$(TOP)/report_paths.tcl
 	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/3_place.log \

@@ -116,9 +116,6 @@ set place_density 0.60
 set max_fanout 24
 set signal_wire_layers {M4 M5 M6 M7}
 
-# ports joined by gates alone
-set direct_ports {rst_n key_ready result_valid*}
-
 # clock tree
 # The tiles are sinks of the same tree. Their Liberty views carry the insertion
 # delay inside the tile, which the tree builder balances against the top's
