@@ -57,8 +57,6 @@
       "+test=config",
       "+test=ecc",
       "+test=reset",
-      "+test=reset_result",
-      "+test=reset_ports",
       "+test=wake",
       "+test=stalls +seed=3",
       "+test=schedule",

@@ -55,7 +55,9 @@ module lpm_cluster_tb;
   // run options
   string test_name = "workload";
   string case_name = "";
+  string case_root = "tests/cases";
   string case_dir = "";
+  string ports_case = "";
   int phases = 1;
   int pace = PACE_FULL;
   int seed = 1;
@@ -777,17 +779,28 @@ module lpm_cluster_tb;
       fail($sformatf("%0d lookups per 1000 clocks, outside %0d to %0d", rate, low, high));
   endtask
 
-  // phases are separated by a reset of the minimum length. in the reset runs it
-  // lands in mid-traffic, right after the last beat of the phase (or beat
-  // +reset_beat) is taken, and lookups still in flight are dropped. the
-  // reset_result run pulls rst_n low in a cycle that shows a result. other runs
-  // drain first. the next phase is offered while rst_n is low and from the
-  // first cycle after it rises
+  // minimum reset, with the first beat of the loaded phase offered while
+  // rst_n is low
+  task automatic reset_offering_first_beat();
+    bit taken;
+    fall_reset();
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      clock_offer(beat_data[0][161:160], beat_data[0][159:0], -1, -1, taken);
+      if (taken)
+        fail("word taken while rst_n is low");
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // phases are separated by a minimum reset. other runs drain first, but the
+  // reset run waits after the last beat of the phase (or beat +reset_beat) only
+  // for a cycle that shows two results while more lookups are in flight, and
+  // pulls rst_n low in it, so that R both takes results and drops lookups. the
+  // next phase is offered from the first cycle after rst_n rises
   task automatic run_phases();
     int stop_beat;
-    bit taken;
     bit mid_traffic;
-    mid_traffic = test_name == "reset" || test_name == "reset_result";
+    mid_traffic = test_name == "reset";
     for (int p = 0; p < phases && !finished; p++) begin
       if (p == 0)
         load_phase(0);
@@ -800,35 +813,33 @@ module lpm_cluster_tb;
         break;
       end
 
-      if (!mid_traffic)
-        wait_drain($sformatf("%s phase %0d", case_name, p));
-      else if (outstanding == 0)
-        fail("reset: no lookup in flight when the reset was asserted");
-      if (test_name == "reset_result")
-        while (result_valid !== 2'b11 && outstanding > 1 && !finished)
+      if (mid_traffic)
+        while (result_valid !== 2'b11 && outstanding > 2 && !finished)
           clock_idle(1);
+      else
+        wait_drain($sformatf("%s phase %0d", case_name, p));
       load_phase(p + 1);
-      fall_reset();
-      for (int i = 0; i < RESET_CYCLES; i++) begin
-        clock_offer(beat_data[0][161:160], beat_data[0][159:0], -1, -1, taken);
-        if (taken)
-          fail("word taken while rst_n is low");
-      end
-      rst_n = 1'b1;
-      if (test_name == "reset_result" && results_at_reset != 2)
-        fail($sformatf("reset_result: %0d results taken at R, 2 expected", results_at_reset));
+      reset_offering_first_beat();
+      if (mid_traffic && (results_at_reset != 2 || dropped_at_reset == 0))
+        fail($sformatf("mid-traffic reset took %0d results at R and dropped %0d lookups, 2 and at least 1 expected",
+                       results_at_reset, dropped_at_reset));
     end
   endtask
 
-  // port schedule of the reference model, played once the configuration has
-  // drained; the beats after the configuration are offered where it says
+  // port schedule of the reference model, played as the last phase of the
+  // reset run once its configuration has drained. the banks still hold the
+  // earlier phases' nodes, which is harmless because the schedule's lookups
+  // read only nodes that its own configuration writes
   logic [87:0] port_line [MAX_PORT_EDGES + 1];
 
   task automatic run_ports();
     int edges;
     int first;
     int next;
+    case_name = ports_case;
+    case_dir = {case_root, "/", ports_case};
     load_phase(0);
+    reset_offering_first_beat();
     $readmemh({case_dir, "/ports.hex"}, port_line);
     edges = int'(port_line[0][31:0]);
     first = int'(port_line[0][63:32]);
@@ -896,27 +907,26 @@ module lpm_cluster_tb;
     case_name = test_name;
     if (test_name == "stalls")
       case_name = "workload";
-    if (test_name == "reset" || test_name == "reset_result")
+    if (test_name == "reset") begin
       phases = 2;
-    if (test_name == "reset_result") begin
-      case_name = "reset";
-      reset_beat = 900;
+      ports_case = "reset_ports";
     end
     if (test_name == "stalls")
       pace = PACE_RANDOM;
     if (test_name == "wake")
       pace = PACE_ISOLATED;
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("ports=%s", ports_case));
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("reset_beat=%d", reset_beat));
     void'($value$plusargs("gap=%d", isolated_gap));
-    case_dir = "tests/cases";
-    void'($value$plusargs("cases=%s", case_dir));
-    case_dir = {case_dir, "/", case_name};
+    void'($value$plusargs("cases=%s", case_root));
+    case_dir = {case_root, "/", case_name};
     void'($urandom(seed));
-    $display("%s: case %s, %0d phases, seed %0d, period %0.3f ns", test_name, case_name, phases, seed, period_ns);
+    $display("%s: case %s, %0d phases, port schedule %s, seed %0d, period %0.3f ns", test_name, case_name, phases,
+             ports_case == "" ? "none" : ports_case, seed, period_ns);
 
     // minimum reset, with the first beat offered from the cycle after it
     apply_reset(RESET_CYCLES);
@@ -926,9 +936,10 @@ module lpm_cluster_tb;
       "all_tables": run_rate(844, 2000);
       "one_lane": run_rate(450, 505);
       "schedule": run_rate(844, 2000);
-      "reset_ports": run_ports();
       default: run_phases();
     endcase
+    if (ports_case != "" && !finished)
+      run_ports();
 
     if (node_write_stalls > 0)
       $display("%s: longest node write stall under traffic %0d cycles over %0d writes (limit %0d)", test_name,
