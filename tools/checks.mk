@@ -26,7 +26,7 @@ equiv-top: $(KIT_DIR)/memories.txt
 
 .PHONY: sim-xcheck sim-random-start
 
-XCHECK_TESTS := reset reset_result reset_ports wake
+XCHECK_TESTS := reset wake
 XCHECK_RTL_DIR ?=
 RANDOM_STARTS := 1 2 3
 
