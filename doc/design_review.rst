@@ -140,9 +140,9 @@ and run records that cover each fix.
      - moderate
      - Both outputs come straight from registers that take ``rst_n`` at
        their inputs.
-     - testbench runs ``reset`` (in mid-traffic, minimum length, results
-       shown at R), ``reset_result`` (a reset in a cycle that shows two
-       results) and ``reset_ports`` (the reference model's port schedule: a
-       word offered as ``rst_n`` falls, offers from E1, a long reset and a
-       reset that drops a lookup in flight), each also from random start
-       states; ``model/test_model.py``, class ``ResetPorts``
+     - testbench run ``reset``, also from random start states: a reset of
+       the minimum length in mid-traffic, placed in a cycle that shows two
+       results with more lookups in flight, then the reference model's port
+       schedule of case ``reset_ports`` as the last phase (a word offered as
+       ``rst_n`` falls, offers from E1, a long reset and a reset that drops a
+       lookup in flight); ``model/test_model.py``, class ``ResetPorts``
