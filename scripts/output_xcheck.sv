@@ -6,10 +6,15 @@ module output_xcheck (
   input logic [7:0] scan_out
 );
 
+  // scan_out is judged only once a low rst_n has been seen, even where rst_n
+  // starts high
+  bit reset_seen = 1'b0;
   bit released = 1'b0;
 
   always @(posedge clk)
-    if (rst_n === 1'b1)
+    if (rst_n !== 1'b1)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       released <= 1'b1;
 
   a_scan_out_known: assert property (@(posedge clk) released |-> !$isunknown(scan_out))

@@ -413,7 +413,8 @@ module lpm_cluster_tb;
       end
       if (resets > 0 && no_take && result_valid !== 2'b00)
         fail($sformatf("result_valid %b after the reset before any word was taken", result_valid));
-      take_results();
+      if (resets > 0)
+        take_results();
     end
     if (cycle > max_cycles && !finished) begin
       fail($sformatf("watchdog: no end after %0d cycles", max_cycles));
@@ -421,17 +422,20 @@ module lpm_cluster_tb;
     end
   end
 
-  // port rules
-  a_word1_alone: assert property (@(posedge clk) result_valid !== 2'b10)
+  // port rules, judged from the edge after the first R because the outputs
+  // hold their power-up values until R
+  a_word1_alone: assert property (@(posedge clk) resets > 0 |-> result_valid !== 2'b10)
     else fail("result on word 1 alone");
 
   a_known: assert property (@(posedge clk) resets > 0 |-> !$isunknown({key_ready, result_valid}))
     else fail($sformatf("key_ready %b result_valid %b unknown", key_ready, result_valid));
 
-  a_result_known: assert property (@(posedge clk) result_valid[0] === 1'b1 |-> !$isunknown(result_data[28:0]))
+  a_result_known: assert property (@(posedge clk)
+                                   resets > 0 && result_valid[0] === 1'b1 |-> !$isunknown(result_data[28:0]))
     else fail("result word 0 unknown");
 
-  a_result1_known: assert property (@(posedge clk) result_valid[1] === 1'b1 |-> !$isunknown(result_data[57:29]))
+  a_result1_known: assert property (@(posedge clk)
+                                    resets > 0 && result_valid[1] === 1'b1 |-> !$isunknown(result_data[57:29]))
     else fail("result word 1 unknown");
 
   // driver
