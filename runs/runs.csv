@@ -56,3 +56,9 @@ top_grt_8,2026-12-24,fb0d48d+grid,lpm_cluster,grt,-225.5,-1028.9,-39.9,0,,,,M7 i
 top_grt_9,2026-12-24,4a343d1,lpm_cluster,grt,-84.9,-1605.4,-45.9,0,,13669.7,95955,M7 pairs of 0.544 um at each tile's centre with the band straps of top_grt_7; M8-M9 vias 6 by 6 cuts
 top_route_9,2026-12-24,4a343d1,lpm_cluster,route,-50.5,-149.1,-32.7,0,0,13671.9,95987,reset paths only below zero; next path +10.2; own IR probe 4.64 mV VDD and 4.81 mV VSS (17.0 mV on top_route_6)
 top_signoff_6,2026-12-24,4a343d1,lpm_cluster,signoff,,,,,,,95987,"no verdict yet: IR 1.41% VDD and 1.58% VSS (pass; the stale pending rows failed it); slack 36 of 36 pass; electrical fails on 2 slews (367.9 and 349.9 ps against 320); routing, clock and SDC checks unreported when recorded"
+tile_signoff_7,2026-12-25,64a90a3,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"FAIL on bench, coverage, mutants and gatesim: the cluster RTL that the tile's bench reads changed during the run (commit 72a28b8), so no verdict on the tile; 24 other checks pass under the new die-area goal"
+top_route_10,2026-12-25,0922c60,lpm_cluster,route,,,,,,,,"registered key_ready and result_valid; stopped in detailed routing once the floorplan check found the M7 pairs up to 1.294 um from a tile's centre"
+top_route_11,2026-12-25,5cabe1a,lpm_cluster,route,10.8,0.0,-58.2,0,0,13798.4,95853,"M7 pairs moved 0.44 um west; ECO stage (2f5d53e) took 17 pins under 290 ps; four west-edge register inputs kept -58.2 ps hold at SS (-37.3 at FF) behind the direct-path step's untouched nets"
+tile_signoff_8,2026-12-25,e77876d,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"FAIL on gatesim only: every run stopped at cycle 0 on the power-up value of the registered result_valid, which the testbench judged before reset (fixed in 16bfa76); 27 checks pass"
+top_grt_12,2026-12-25,002b064,lpm_cluster,grt,-201.0,-5476.3,8.2,11669,,13507.7,93800,"direct-path step dropped; worst paths hub_out of lane 2 into u_tile3; adjusted-capacity overflow on 10728 gcell edges, all with free tracks"
+top_route_12,2026-12-25,002b064,lpm_cluster,route,14.3,0.0,8.7,0,0,13510.4,93816,"no negative path per mode and corner (+14.3 ps setup SS, +8.7 ps hold FF, +20.5 ps hold SS); ECO stage sized 3 drivers for 10 pins within 10% of the slew limit; own IR probe 5.10 mV VDD, 5.40 mV VSS"

@@ -314,3 +314,94 @@ The next path after the reset's is ``u_tile6`` into ``hub_in[6][110]`` of
 lane 3 at +10.2 ps. The whole chain from the floorplan to the GDS took
 about 35 minutes on 8 threads, most of it in the pictures and the GDS
 merge.
+
+Tenth to twelfth routes
+-----------------------
+
+These layouts carry the RTL change of ``runs/rtl_freeze.rst``: ``key_ready``
+and ``result_valid`` come straight from registers, so the reset's
+port-to-port paths are gone.
+
+- top_route_10 (commit 0922c60) was stopped in detailed routing. The new
+  floorplan check (``make check-floorplan-top``), run on top_route_9, found
+  the M7 pairs farther from the tiles' centres than the 0.7 um stated
+  before: the VDD strap stood 0.862 um from the centres of ``u_tile1``,
+  ``u_tile2``, ``u_tile5`` and ``u_tile7`` and 1.294 um from ``u_tile3``.
+  The tiles' centres lie 3.08 to 3.94 um past a multiple of the 10.8 um
+  pitch, not 3.5 to 3.9, and the pair's two centre lines are 0.844 um
+  apart, so no offset can bring both nets nearer than 0.854 um to every
+  tile. Commit 5cabe1a moves the pairs 0.44 um west, which does that, and
+  the check holds the tiles to 0.9 um::
+
+      pass: u_tile3 VDD: centre (705.078, 49.680) um, M7 strap at x 705.932 um from y 3.993 to 237.000, 0.854 um off (at most 0.9)
+      pass: u_tile0 VSS: centre (252.342, 49.680) um, M7 strap at x 251.488 um from y 3.609 to 471.900, 0.854 um off (at most 0.9)
+
+- top_route_11 (commit 5cabe1a, ECO stage of commit 2f5d53e) routed clean,
+  but four inputs of the west-edge registers kept a hold miss that repair
+  could not pad (RSZ-0066), at -58.2 ps at SS and -37.3 ps at FF::
+
+      eco before: u_key_edge.word_valid[1]$_SDFF_PP0_/D    hold slack -58.2 setup slack 184.3
+      [ERROR RSZ-3017] insertBufferBeforeLoad: ... net _051016_ is under dont_touch
+
+  The direct-path step of the placement, written for the old port-to-port
+  paths, kept the nets on both sides of the ``key_ready`` port buffer
+  untouched, and inside the top ``key_ready``'s port net also feeds the
+  gates that make ``word_valid`` and ``word_write``. Those gates' output
+  nets were therefore untouched too. With no port-to-port path left, the
+  step is gone (commit 002b064).
+- top_route_12 (commit 002b064) routed with no negative path in the flow's
+  timer, per mode and corner on the extracted wires.
+
+The final report of the flow read the output paths of top_route_11 29 ps
+worse than the per-mode timing of the same layout did. Its SDC was read
+before the extraction, and the port budgets count from the register that
+the SDC finds nearest the mean clock arrival when it is read. The final
+report now reads the SDC again after the extraction (commit cc94e0a).
+
+The slews that sign-off failed in top_signoff_6 were not missed by the
+flow's extraction, which read them as high as sign-off did or higher
+(377.0 against 350.4 ps at ``u_config.read_data[30]``, 368.6 against
+368.7 ps at ``hub_in[2][84]`` of lane 2). Setting the cut layers' resistances changed
+no slew by more than 0.001 ps. The repair on the routed wires ended with a
+warning on both pins and nothing stopped the flow::
+
+    RCX-0952 2 pin(s) are past their library's limit of slew or load ... the worst by 18 %: u_hub.u_config.read_data\[30\]$_DFF_P_/D
+
+Both nets left ``u_tile2``'s edge through three buffers bunched at the
+pin, then ran down over the tile to the die's bottom edge, about 104 um
+along it, and back up over ``u_tile1``: some 300 um of wire for 107 um of
+distance. A scripted ECO stage, ``5_3_eco`` (``flow/lpm_cluster/eco.tcl``,
+``make eco-top``), now sits between the detailed route and the final
+database. It extracts the routed top, takes every pin within
+``route_slew_margin`` (10%) of a slew or load limit at SS in either mode,
+sizes its driver up or buffers it, pads register inputs still below the
+hold margin, legalizes only the new and resized cells, routes the touched
+nets again and reports each pin and the worst slacks before and after. On
+a copy of top_route_9 it took the two pins from 377.0 and 368.6 ps to 154.8
+and 130.0 ps, and sign-off's electrical check then found no slew or load
+over its limit. On top_route_12 it sized three drivers for the ten pins
+within the margin::
+
+    eco func  u_hub.g_lane[0].u_crossbar.hub_in[2][37]$_DFF_P_/D   max_slew  limit 320.0 before 292.7 after 194.2
+    eco func  rebuffer20697/A                                      max_slew  limit 320.0 before 288.9 after 98.4
+    eco slack func  after  setup slow 14.3 hold slow 20.5 setup fast 163.8 hold fast 8.7
+
+======================================== ================ ================
+Figure (flow's own extraction, per mode)  top_route_9      top_route_12
+======================================== ================ ================
+setup worst slack at SS                   -50.5 ps (reset) +14.3 ps
+setup worst slack, other paths            +10.2 ps         +14.3 ps
+hold worst slack at FF                    -32.7 ps (reset) +8.7 ps
+hold worst slack at SS                                     +20.5 ps
+shift setup at SS                                          +1,742.2 ps
+cells                                     95,987           93,816
+cell area                                 13,671.9 um2     13,510.4 um2
+router violations                         0                0
+own IR probe, VDD / VSS                   4.6 / 4.8 mV     5.1 / 5.4 mV
+======================================== ================ ================
+
+The top_route_9 column is from its final report, which counted the
+reset's paths; top_route_12's is from the per-mode reports
+(``6_final.func.summary``, ``6_final.shift.summary``). The whole chain
+from the floorplan to the GDS took about 41 minutes on 8 threads, 22 of
+them in the route stage.
