@@ -49,7 +49,9 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory views-tile-typical
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/3_place.def -j $(CI_CORES)
 
+# the withdrawn-shape check reads both levels' GDS, the top's merged one included
 ci-checks: ci-flow
+	$(MAKE) --no-print-directory gds-tile gds-top
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-top check-withdrawn check-power-sources
 
 # the top's feed points in its sign-off configuration, from the floorplan's M9 straps

@@ -45,8 +45,8 @@ notch stays free for the block that the chip places in it.
 
 The platform's extraction rules have a single corner, so each level has
 one SPEF, which serves every timing corner. The cut layers are given the
-platform's via resistances before extraction, because the technology LEF
-gives them none.
+platform's via resistances before extraction, as the sign-off extraction
+does; the router's extraction already gives vias these values.
 
 The tile's LEF and Liberty views are copies of those that the tile's flow
 writes for the cluster (``make views-tile views-tile-typical``), from the
@@ -100,9 +100,24 @@ Target                           Result
 ``ci``                           the model tests, testbench, flow and checks of both levels
 =============================== ==========================================================
 
+Memory set
+----------
+
 The memories come from the kit's memory set as derived by the kit
-preparation step, without the withdrawn 256 x 128 shape. No view of the
-block contains that shape.
+preparation step, ``make kit`` (``kit/prepare_kit.py``). It reads the
+ASAP7 platform's ``lef/fakeram*.lef`` and ``lib/NLDM/fakeram*.lib``, keeps
+every shape that has both views except the withdrawn ``fakeram_256x128``,
+and writes them to ``build/kit/lef``, ``build/kit/lib`` and the list
+``build/kit/memories.txt``, which every later step reads. The step fails if
+``fakeram_256x64``, the one shape the block uses, is missing. The block
+places 64 of them, two in every lane of every tile.
+
+``make check-withdrawn`` fails if any netlist, LEF, DEF, Liberty or GDS
+under the build folders names the withdrawn shape, the hand-off folders and
+the cluster's merged GDS included. A new release of the kit is taken in by
+pointing ``FLOW_HOME`` at it and running ``make kit``, after which every
+level is rebuilt from synthesis. If a release withdraws another shape, it
+joins the lists in ``kit/prepare_kit.py`` and ``scripts/check_withdrawn.py``.
 
 Clocks and port budgets
 -----------------------
@@ -126,17 +141,48 @@ late as 709 - 285 = 424 ps after the edge, which leaves the action stage
 at the block's port registers, so skew between the chip's clock at the
 block and at its neighbours counts against these budgets.
 
+The block's own clock tree runs from the ``clk`` pin on the west edge to
+every register and tile. On the final layout (run top_route_12, the flow's
+extraction) it inserts:
+
+======== ====================== ==================== ==================
+Corner    Mean at the registers  Range                Spread
+======== ====================== ==================== ==================
+SS        495.8 ps               474.3 to 532.3 ps    57.9 ps
+FF        324.5 ps               307.9 to 340.1 ps    32.2 ps
+======== ====================== ==================== ==================
+
+The chip's clock must therefore reach ``clk`` about that much earlier than
+it reaches the neighbours' registers at each corner, so that the mean
+arrival inside the block lines up with them.
+
 Reset
 -----
 
 ``rst_n`` is synchronous to ``clk`` and active low, and it is timed like
-any other input. It must be held low for at least the minimum given in the
-Interface document, section Reset, while ``clk`` runs. The block resets its
-queues, contexts, masks and logs, but keeps its bank contents and frame
-entries. After reset every table mask is 0, so the block returns only
-no-admit errors until software has written the masks again. ``key_ready`` is
-low during reset and for a few cycles after it (see the Specification,
-section Verification figures), and no result leaves during reset.
+any other input. It must be held low for at least 8 edges while ``clk``
+runs. The block resets its queues, contexts, masks and logs, but keeps its
+bank contents and frame entries. After reset every table mask is 0, so the
+block returns only no-admit errors until software has written the masks
+again.
+
+``key_ready`` and ``result_valid`` come straight from registers, so the
+block has no combinational path from any input to any output, and its
+timing models have no feed-through arc. At the ports the reset acts from
+the first edge at which ``rst_n`` is sampled low (R in the Interface
+document, section Reset):
+
+- a word offered in the cycle that ends at R is not taken, even where
+  ``key_ready`` is high, and gets no result;
+- a result shown in that cycle is valid and must be taken;
+- every lookup still in flight at R is dropped;
+- from R on ``result_valid`` is low, and ``key_ready`` is low until it is
+  registered high at the fifth edge at which ``rst_n`` is sampled high
+  again, so the first word can be taken at the sixth.
+
+Before the first edge with ``rst_n`` low after power-up, both outputs are
+unknown, so the neighbours must not judge them before the reset has been
+applied.
 
 Power
 -----
