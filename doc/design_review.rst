@@ -49,14 +49,14 @@ and run records that cover each fix.
      - serious
      - The frame entry is read three cycles ahead and placement is decided
        in cycle 6. The popcount has a cycle of its own.
-     - runs/tile_placement.rst, runs/top_placement.rst; testbench run
+     - the record *Tile placement*, the record *Top placement*; testbench run
        ``schedule``
    * - R5
      - A 112 um hub band was 101% full across its busiest cut.
      - serious
      - The band is sized from the busiest cut at 60% of the M4 and M6
        tracks, 142.56 um.
-     - runs/top_floorplan.rst, runs/top_placement.rst
+     - the record *Top floorplan*, the record *Top placement*
    * - R6
      - Frame entries are not reset, so after reset the hub loaded contexts
        selected by an unknown index.
@@ -82,15 +82,15 @@ and run records that cover each fix.
      - moderate
      - The tap is sized at the fast corner, with hold buffers on bank
        inputs where it falls short (22.0 ps as built).
-     - runs/tile_clock_tree.rst (bank-input hold slack at each corner);
-       hold at FF in runs/tile_signoff.rst
+     - the record *Tile clock tree* (bank-input hold slack at each corner);
+       hold at FF in the record *Tile sign-off*
    * - R10
      - The 62% tile is only just taller than the macro stack, and the kit's
        10 um halo would need about 104 um.
      - moderate
      - The height is the larger of the 62% size and the stack with 2 um
        halos. Ports pass over the macros on M5.
-     - runs/tile_floorplan.rst; ``scripts/check_floorplan.tcl``
+     - the record *Tile outline*; ``scripts/check_floorplan.tcl``
    * - R11
      - Every result value of a lane sits in the bank read at slot 15, and a
        lane with many prefixes under few nodes overflows it.
@@ -112,7 +112,7 @@ and run records that cover each fix.
      - minor
      - One wire cycle each way. As placed, the longest pin-to-register wire
        is 373 um.
-     - runs/top_floorplan.rst, runs/top_placement.rst
+     - the record *Top floorplan*, the record *Top placement*
    * - C1
      - A lookup reads its result about 120 cycles after its trie node, so a
        reused result address can return another prefix's value.

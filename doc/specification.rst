@@ -441,7 +441,7 @@ register tree. The tap has a root buffer at the clock pin, beside the
 register tree's root, and one buffer for each lane's pair of macros, beside
 the pair's pin edge and on an M5 supply strap. The wire from the clock pin
 to the macros has the same RC delay at both corners, so the tap shrinks at
-the fast corner. The routed tile (runs/tile_clock_tree.rst) has:
+the fast corner. The routed tile (the record *Tile clock tree*) has:
 
 ================================ =============== ===============
 Figure                            SS              FF
@@ -560,7 +560,7 @@ close up on the inner corner, and the spare width of the box goes to the two
 ends of the band.
 
 The longest wires from a tile pin to a hub register are those of
-``u_tile3``, measured at placement (runs/top_placement.rst): 345 um from the
+``u_tile3``, measured at placement (the record *Top placement*): 345 um from the
 tile to HI, 352 um from HO to the tile and 373 um for configuration. They
 are shorter than the 510 um of the plan because the tiles close up on the
 corner. One wire cycle each way (cycles 6 and 8) covers them, with repeaters
@@ -661,8 +661,12 @@ Known risks
   another stage.
 - The tile's ``ctx_in`` paths must fit the tile's 177 ps share at SS and the
   hold at FF at once, and they set the tile's worst slack after routing
-  (runs/tile_route.rst).
-- The top is placed but not yet routed. Its busiest band cut is at about
-  92% of the adjusted M4 and M6 tracks.
+  (the record *Tile routing and views*).
+- The hub-to-tile wires into ``u_tile3``, some 450 um east of the hub, set
+  the top's worst slack at global routing, and the routed repair has closed
+  them with 10 to 15 ps to spare. The band's busiest cut is at about 92% of
+  the adjusted M4 and M6 tracks.
+- Nets that run over the tiles can be buffered only at their ends, so their
+  slews are mended by the ECO stage after the detailed route.
 - The macro timing rests on a typical-only view, so slack through the
   macros is an estimate.

@@ -5,7 +5,7 @@ The RTL is frozen at commit 12a55bf. From there on an RTL change needs a
 reason from a report, a review or a failing test.
 
 The last changes before the freeze were asked for by the top's placed
-timing (``runs/top_placement.rst``, run top_place_11)::
+timing (the record *Top placement*, run top_place_11)::
 
     u_hub.u_intake.read_pointer[0] -> head_control[0][1]   14 gates   -26.5 ps
     g_lane[1].u_crossbar.place_to[6]   fanout 112, five-buffer chain  -43.5 ps
@@ -27,12 +27,12 @@ Known RTL causes left open at the freeze, each with its report:
   and ``result_valid`` with the ``rst_n`` port, as the Interface document
   requires. The flow's own timer reads these port-to-port paths at -23.8 ps
   setup and -40.8 ps hold at SS, and sign-off meets them
-  (``runs/top_signoff.rst``).
+  (the record *Top sign-off*).
 
 Changes after the freeze
 ------------------------
 
-The first whole sign-off run of the routed top (``runs/top_signoff.rst``,
+The first whole sign-off run of the routed top (the record *Top sign-off*,
 run top_signoff_1) failed equiv and rtl on the tiles' scan inputs::
 
     differs macros u_tile7/scan_in[0]

@@ -318,7 +318,7 @@ merge.
 Tenth to twelfth routes
 -----------------------
 
-These layouts carry the RTL change of ``runs/rtl_freeze.rst``: ``key_ready``
+These layouts carry the RTL change of the record *RTL freeze*: ``key_ready``
 and ``result_valid`` come straight from registers, so the reset's
 port-to-port paths are gone.
 

@@ -1,7 +1,7 @@
 Top sign-off
 ============
 
-The routed top (``runs/top_route.rst``) was signed off with ``signoff run
+The routed top (the record *Top clock tree and routing*) was signed off with ``signoff run
 signoff/lpm_cluster.toml --record -j 8`` on the final DEF and the merged GDS,
 in both modes (``func`` at 709 ps, ``shift`` at 5 ns) at SS, TT and FF. The
 tiles are timed by their Liberty views, one for each corner. The typical
@@ -236,7 +236,7 @@ The fifth whole run (run top_signoff_5, commit 97fb15a, layout of run
 top_route_6) was made with ``--record`` at twelve jobs. The layout has
 M8 and M9 straps every 5.4 um a net, feed points on every strap under each
 bump (``make power-sources``), 10 ps of setup in hand in the repairs, and
-the functional repair after the shift-mode one (``runs/top_route.rst``).
+the functional repair after the shift-mode one (the record *Top clock tree and routing*).
 
 Setup now passes at every corner, with the tile-to-hub path that failed
 before now the worst, at +20.5 ps::
@@ -280,7 +280,7 @@ The sixth whole run (run top_signoff_6, commit 4a343d1, layout of run
 top_route_9) was started with ``--record`` at twelve jobs at 22:07. The
 grid now has M5 every 5.4 um and M6 every 10.8 um in the band, M7 in
 VDD-VSS pairs that pass within 0.7 um of each tile's centre, and M8-M9 vias
-of at most 6 by 6 cuts (``runs/top_route.rst``). With 4.4 million fewer
+of at most 6 by 6 cuts (the record *Top clock tree and routing*). With 4.4 million fewer
 cuts, the grid check reported 2,807 s after the start (5,055 s in run 5).
 
 IR drop now meets its 2% on both rails::
