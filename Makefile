@@ -91,10 +91,13 @@ $(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(COMMON_SETUP) flow/common/fin
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) -log $(TILE_DIR)/6_final.log flow/common/final.tcl
 	$(MAKE) --no-print-directory picture LEVEL=$(TILE) STAGE=6_final
 
-# extracted timing of each mode at both corners
+# extracted timing of each mode, one corner a session
 $(TILE_DIR)/6_final.%.summary: $(TILE_DIR)/6_final.odb flow/common/timing.tcl constraints/$(TILE).%.sdc
-	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) STAGE=6_final MODE=$* $(PNR) $(PNR_FLAGS) \
-	  -log $(TILE_DIR)/6_final.$*.log flow/common/timing.tcl
+	for corner in slow fast; do \
+	  LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) STAGE=6_final MODE=$* CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+	    -log $(TILE_DIR)/6_final.$*.$$corner.log flow/common/timing.tcl || exit 1; \
+	done
+	cat $(TILE_DIR)/6_final.$*.slow.summary $(TILE_DIR)/6_final.$*.fast.summary > $@
 
 # GDS: the routed DEF merged with the cells' layouts by KLayout. The memories have no
 # layout and stay empty cells.

@@ -35,11 +35,25 @@ ci-function:
 CI_TILE_STAGE ?= 6_final
 CI_TOP_STAGE ?= 6_final
 
+# The final stage's slacks come from the per-mode timing, one corner a session.
+CI_TILE_CHECKS = $(if $(filter 6_final,$(CI_TILE_STAGE)),final-tile,$(BUILD)/$(TILE)/$(CI_TILE_STAGE).odb)
+CI_TOP_CHECKS = $(if $(filter 6_final,$(CI_TOP_STAGE)),final-top,$(BUILD)/$(TOP)/$(CI_TOP_STAGE).odb)
+CI_MODE_BARS := setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps
+
+# $(1) level, $(2) stage
+define check_stage
+	$(if $(filter 6_final,$(2)), \
+	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.summary --level $(1) --require drc unrouted && \
+	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.func.summary --level $(1) --require $(CI_MODE_BARS) && \
+	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.shift.summary --level $(1).shift --require $(CI_MODE_BARS), \
+	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/$(2).summary --level $(1))
+endef
+
 ci-flow: kit
-	$(MAKE) --no-print-directory $(BUILD)/$(TILE)/$(CI_TILE_STAGE).odb
-	$(PYTHON) scripts/check_flow.py $(BUILD)/$(TILE)/$(CI_TILE_STAGE).summary --level $(TILE)
-	$(MAKE) --no-print-directory $(BUILD)/$(TOP)/$(CI_TOP_STAGE).odb
-	$(PYTHON) scripts/check_flow.py $(BUILD)/$(TOP)/$(CI_TOP_STAGE).summary --level $(TOP)
+	$(MAKE) --no-print-directory $(CI_TILE_CHECKS)
+	$(call check_stage,$(TILE),$(CI_TILE_STAGE))
+	$(MAKE) --no-print-directory $(CI_TOP_CHECKS)
+	$(call check_stage,$(TOP),$(CI_TOP_STAGE))
 
 # constraints and taps on each placed level
 

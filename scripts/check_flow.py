@@ -8,6 +8,10 @@ import sys
 BARS = {
     "worst_slack_ps": ("setup", lambda value: value >= 0.0),
     "hold_ps": ("hold", lambda value: value >= 0.0),
+    "setup_slow_ps": ("setup.slow", lambda value: value >= 0.0),
+    "setup_fast_ps": ("setup.fast", lambda value: value >= 0.0),
+    "hold_slow_ps": ("hold.slow", lambda value: value >= 0.0),
+    "hold_fast_ps": ("hold.fast", lambda value: value >= 0.0),
     "drc": ("drc", lambda value: value == 0),
     "unrouted": ("unrouted", lambda value: value == 0),
     "unconstrained": ("unconstrained", lambda value: value == 0),

@@ -21,12 +21,12 @@ foreach corner $corners {
 }
 
 # The port budgets count from the register nearest the mean clock arrival,
-# which the SDC finds when it is read. Read before the extraction, it took
-# that register from estimated wires, and the top's report showed output
-# paths 29 ps worse than the same layout timed per mode.
+# which the SDC finds when it is read, over the corners loaded. The stage's
+# slack figures therefore come from the per-mode timing, one corner a
+# session, and this report leaves them out of the summary.
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-report_stage 6_final
+report_stage 6_final 0
 report_clock_figures 6_final
 
 # routing figures for the flow check

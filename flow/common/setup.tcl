@@ -82,7 +82,7 @@ proc cell_area {} {
     list $count $area
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {slacks 1}} {
     set file $::build_dir/$stage.timing.rpt
     report_checks -path_delay max -group_path_count 10 -fields {slew cap input fanout} -format full_clock_expanded > $file
     report_checks -path_delay min -group_path_count 5 >> $file
@@ -91,10 +91,12 @@ proc report_stage {stage} {
     set hold [worst_slack -min]
     puts "$stage: setup worst slack [format %.1f $wns] ps, total negative slack [format %.1f $tns] ps, hold worst slack [format %.1f $hold] ps"
     set summary [open $::build_dir/$stage.summary w]
-    puts $summary "wns_ps [format %.1f [expr {min($wns, 0)}]]"
-    puts $summary "worst_slack_ps [format %.1f $wns]"
-    puts $summary "tns_ps [format %.1f $tns]"
-    puts $summary "hold_ps [format %.1f $hold]"
+    if {$slacks} {
+        puts $summary "wns_ps [format %.1f [expr {min($wns, 0)}]]"
+        puts $summary "worst_slack_ps [format %.1f $wns]"
+        puts $summary "tns_ps [format %.1f $tns]"
+        puts $summary "hold_ps [format %.1f $hold]"
+    }
     lassign [cell_area] cells area
     puts $summary "area_um2 [format %.1f $area]"
     puts $summary "cells $cells"

@@ -94,10 +94,13 @@ $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_3_eco.odb $(CLUSTER_SETUP) $(CLUSTE
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) STAGE=6_final BUILD_DIR=$(CLUSTER_DIR) \
 	  $(OPENROAD) -exit -no_splash flow/$(TOP)/routed_picture.tcl > $(CLUSTER_DIR)/6_final_routed_picture.log 2>&1
 
-# extracted timing of each mode at both corners, with the tiles' views
+# extracted timing of each mode with the tiles' views, one corner a session
 $(CLUSTER_DIR)/6_final.%.summary: $(CLUSTER_DIR)/6_final.odb flow/common/timing.tcl constraints/$(TOP).%.sdc
-	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) STAGE=6_final MODE=$* $(PNR) $(PNR_FLAGS) \
-	  -log $(CLUSTER_DIR)/6_final.$*.log flow/common/timing.tcl
+	for corner in slow fast; do \
+	  LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) STAGE=6_final MODE=$* CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+	    -log $(CLUSTER_DIR)/6_final.$*.$$corner.log flow/common/timing.tcl || exit 1; \
+	done
+	cat $(CLUSTER_DIR)/6_final.$*.slow.summary $(CLUSTER_DIR)/6_final.$*.fast.summary > $@
 
 # GDS: the routed DEF merged with the cells' layouts, then the tiles' own GDS put in
 # for the empty tile cells, so that the top holds each tile as a cell
