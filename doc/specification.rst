@@ -249,10 +249,8 @@ The testbench's sustained run (``workload``) keeps both key words valid with
 traffic balanced over the lanes and prints ``FIGURE lanes``, ``FIGURE
 lookups_per_kclk`` (results per 1,000 clocks over whole 128-cycle frames in
 steady state), ``FIGURE lookup_latency_cycles`` and ``FIGURE
-level_cycles``. Its latency probe is the first lookup after the setup. That
-key waits in the intake until the last node write of the setup is done, so
-the run prints 145 cycles, against the idle latency given in section
-Verification figures. The sign-off goals are:
+level_cycles``. Its latency probe is the first lookup after the setup, sent
+once the setup's last node write is done. The sign-off goals are:
 
 ================================================ ==========
 Figure                                            Goal
@@ -261,6 +259,25 @@ lookups per 1,000 clocks                          at least 844
 lookups per 1,000 clocks / (500 x lanes)          at least 1.0
 level cycles                                      at most 8
 ================================================ ==========
+
+The testbench runs of the top's sign-off run top_signoff_7 measured, beside
+the architecture's figures:
+
+=============================================== ========================= ===========================
+Figure                                           Architecture              Measured
+=============================================== ========================= ===========================
+lookups per 1,000 clocks, ``workload``           L/2 = 2,000, at least     2,000 over 26 frames
+                                                 844
+lookups per 1,000 clocks, ``all_tables``         2,000                     1,999 over 13 frames
+lookups per 1,000 clocks, ``one_lane``           500 (one lane)            500 over 21 frames
+lookups per 1,000 clocks, ``schedule``, one      at least 844              1,678 over 8 frames
+word in ten of an unadmitted table
+level cycles                                     8                         8 (64 results every 128
+                                                                           cycles in one lane)
+idle lookup latency                              135 cycles                135 cycles
+``key_ready`` after reset                        5 cycles after ``rst_n``  5 cycles
+                                                 rises
+=============================================== ========================= ===========================
 
 Node capacity
 ~~~~~~~~~~~~~

@@ -386,19 +386,19 @@ within the margin::
     eco func  rebuffer20697/A                                      max_slew  limit 320.0 before 288.9 after 98.4
     eco slack func  after  setup slow 14.3 hold slow 20.5 setup fast 163.8 hold fast 8.7
 
-======================================== ================ ================
-Figure (flow's own extraction, per mode)  top_route_9      top_route_12
-======================================== ================ ================
-setup worst slack at SS                   -50.5 ps (reset) +14.3 ps
-setup worst slack, other paths            +10.2 ps         +14.3 ps
-hold worst slack at FF                    -32.7 ps (reset) +8.7 ps
-hold worst slack at SS                                     +20.5 ps
-shift setup at SS                                          +1,742.2 ps
-cells                                     95,987           93,816
-cell area                                 13,671.9 um2     13,510.4 um2
-router violations                         0                0
-own IR probe, VDD / VSS                   4.6 / 4.8 mV     5.1 / 5.4 mV
-======================================== ================ ================
+======================================== ================== ================
+Figure (flow's own extraction, per mode)  top_route_9        top_route_12
+======================================== ================== ================
+setup worst slack at SS                   -50.5 ps (reset)   +14.3 ps
+setup worst slack, other paths            +10.2 ps           +14.3 ps
+hold worst slack at FF                    -32.7 ps (reset)   +8.7 ps
+hold worst slack at SS                                       +20.5 ps
+shift setup at SS                                            +1,743.0 ps
+cells                                     95,987             93,816
+cell area                                 13,671.9 um2       13,510.4 um2
+router violations                         0                  0
+own IR probe, VDD / VSS                   4.6 / 4.8 mV       5.1 / 5.4 mV
+======================================== ================== ================
 
 The top_route_9 column is from its final report, which counted the
 reset's paths; top_route_12's is from the per-mode reports
