@@ -153,3 +153,32 @@ tile_signoff_6, commit 97fb15a)::
 
 The bench now includes the ``schedule`` run with unadmitted keys. The whole
 run took 13 minutes at six jobs, beside the top's flow.
+
+Seventh and eighth runs
+-----------------------
+
+The locked limits now carry the outline fixed at RTL freeze as a goal on
+the die area (13,243 um2). The tile's layout is unchanged, but its
+testbench is the cluster's, whose RTL changed (``key_ready`` and
+``result_valid`` registered, the record *RTL freeze*).
+
+- tile_signoff_7 (commit 64a90a3) is no verdict on the tile: the RTL change
+  landed while the run was going, so bench, coverage, mutants and gatesim
+  read the new RTL against the old testbench and failed. The other 24
+  checks passed, the new goal among them.
+- tile_signoff_8 (commit e77876d) failed gatesim alone. Every gate-level
+  run stopped at the first edge::
+
+      fail synth/test=workload: fails from seed1: BENCH FAIL, after: ERROR workload cycle 0: result on word 1 alone
+
+  From a random start, the registered ``result_valid`` holds its power-up
+  value until the first edge at which ``rst_n`` is sampled low, and the
+  testbench judged it before that edge. The testbench now judges every
+  output only from the edge after the first reset edge (commit 16bfa76),
+  and the gate-level check on the tile then passed 24 of 24. The other 27
+  checks of tile_signoff_8 passed::
+
+      PASS  electrical   13 of 13 items passed, 182 s
+      PASS  slack        36 of 36 items passed, 183 s
+      PASS  ir           2 of 2 items passed, 718 s
+      PASS  goals        1 of 1 items passed, 0 s
