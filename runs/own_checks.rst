@@ -234,3 +234,28 @@ of the top is 11.13% (10,078 of 90,528 cells), the floorplan checks of both
 levels and the withdrawn-shape check found nothing, ``scan-top`` saw the
 pattern on all 8 chains, and ``make equiv-top`` proved the routed netlist
 equal to the RTL in 37 s.
+
+The same checks ran on the routed top of run top_route_12 (commit
+002b064, registered ``key_ready`` and ``result_valid``, the M7 pairs moved,
+the ECO stage), beside the top's sign-off run top_signoff_7, and every one
+passed:
+
+====== ======= ============== ============= =====================================================
+Mode    Corner  Setup (ps)     Hold (ps)     Worst setup endpoint
+====== ======= ============== ============= =====================================================
+func    slow    +13.9          +13.7         ``u_tile4/g_lane[3].u_lane.ti_context[15]``
+func    fast    +165.2         +6.6          ``u_key_edge.second_table[7]``
+shift   slow    +839.7         +13.7         ``u_tile3/g_lane[1].u_lane.u_clock_gate.u_cell/SE``
+shift   fast    +1,735.7       +6.6          ``u_tile7/g_lane[1].u_lane.ti_context[48]/SE``
+====== ======= ============== ============= =====================================================
+
+The worst hold is ``rst_n`` into ``u_reset.edge_rst_n``. The SLVT share of
+the top is 12.73% (11,939 of 93,816 cells) and of the tile 0.00%. The
+floorplan checks of both levels passed, the top's with the new test of the
+M7 pairs (16 lines, at most 0.854 um from a tile's centre). ``scan-top``
+saw the pattern on all 8 chains (6,206 or 6,207 flip-flops each) and
+``scan-tile`` on all 4. ``make equiv-top`` proved the routed netlist equal
+to the RTL in 59 s. The four-state runs (``reset`` and ``wake``) and the six
+random-start runs passed. The withdrawn-shape check read 85 files, the
+hand-off folders and the top's merged GDS among them, and found nothing,
+and the view check (``make check-views``) passed on both levels.
