@@ -190,15 +190,36 @@ Power
 ============ ==================================== =====================================
 Level         Grid                                 Supply pins
 ============ ==================================== =====================================
-cluster       M5 and M6 in the hub band, M7 over   VDD and VSS on M9
-              tiles and band, M8 and M9
+cluster       M1 and M2 rails, M5 every 5.4 um     VDD and VSS on M9
+              and M6 every 10.8 um in the hub
+              band, M7 in VDD-VSS pairs every
+              10.8 um, M8 and M9 straps of 1.6 um
+              every 5.4 um
 tile          straps on M5 and M6                  VDD and VSS on M6
 ============ ==================================== =====================================
+
+The chip feeds the block through an area array of 16 um bumps on the M9
+straps, 43.2 um apart on each rail, with the VSS array offset by half a
+pitch both ways. The block's IR analysis takes each bump to feed every
+strap of its net under its pad, at five points along the strap; these
+feed points are the sign-off configuration's power sources, written from
+the floorplan by ``make power-sources`` and checked by
+``make check-power-sources``. A chip grid that feeds the block otherwise
+must be analysed again. The M7 pairs run within 0.854 um of each tile's
+centre, where the analysis draws each tile's current, and the top's
+floorplan check holds them there.
 
 Static IR drop within the block is held to 3% of each rail from its supply
 pins: 1.0% within a tile and 2.0% in the top. Drops in the chip grid above
 the block come on top of this. The IR analysis takes each memory's power
 from its Liberty view, and the block has 64 memories.
+
+=========== ================= ======================================================
+Level        Budget            Worst static drop
+=========== ================= ======================================================
+tile         1.0%              0.54% VDD, 0.59% VSS (run tile_signoff_8)
+cluster      2.0%              1.22% VDD (run top_signoff_7); 1.41% VDD, 1.58% VSS on the previous layout (run top_signoff_6)
+=========== ================= ======================================================
 
 Outline and pins
 ----------------
@@ -244,5 +265,5 @@ given in the Specification, section Configuration.
 Status
 ------
 
-The block is not yet signed off. The README holds the current sign-off
-state of each level.
+The README gives each level's sign-off state and figures, with the run
+and commit they come from.

@@ -329,3 +329,47 @@ are not in ``runs/signoff.csv``. On the same layout the project's flat
 timing (``make flat-timing``) read +12.7 ps setup at SS and +5.6 ps hold
 at FF, and ``make equiv-top`` proved the final netlist equal to the RTL
 (71 s).
+
+Seventh run
+-----------
+
+The seventh whole run (run top_signoff_7, commit 49d8ddd, layout of run
+top_route_12) was started with ``--record`` at twelve jobs at 05:01, with
+``signoff/pending`` empty. Its layout carries the registered ``key_ready``
+and ``result_valid`` (the record *RTL freeze*), the M7 pairs moved 0.44 um
+west so that both nets pass within 0.854 um of every tile's centre (the
+sixth run's record said 0.7 um, but the new floorplan check measured up to
+1.294 um on that layout), and the ECO stage after the detailed route (the
+record *Top clock tree and routing*).
+
+Every check that had reported by 08:40 passed, in this order (seconds from
+the start): lock (0), size (184), structure (188), design (193), bench (217), coverage (239), equiv (323), placement (632), rtl (674), gatesim (745), crossings (861), mutants (959), grid (5121), drc (5628), macros (6171), lvs (6482), electrical (8164), parasitics (8176), slack (8179), corners (8180), power (9333), exceptions (12274), constrained (12275), clocks (12276), sdc (12276). The ir check had finished VDD and was on VSS,
+and routing, levels, goals and record had not reported.
+
+Electrical, which failed the sixth run on two slews, passes, and no slew
+at SS in either mode reaches 290 ps::
+
+    PASS  electrical   13 of 13 items passed, 8164 s
+
+==================== ============== ============== ==============
+Mode and corner       Setup (ps)     Hold (ps)      Worst slew (ps)
+==================== ============== ============== ==============
+func SS               +3.2           +20.6          285.0
+func TT               +112.1         +14.0          260.2
+func FF               +162.5         +8.6           254.8
+shift SS              +1,765.6       +20.6          285.0
+shift TT              +1,975.8       +14.0          260.2
+shift FF              +2,086.1       +8.6           254.8
+==================== ============== ============== ==============
+
+The worst setup path runs from ``u_hub.u_config.cfg_data[1]`` into
+``u_tile6``. The flow's own timer read +14.3 ps on the same layout, one
+corner a session, and flat timing +13.9 ps.
+
+IR drop on VDD, from the solver's report in the run's ``ir`` folder::
+
+    Worstcase IR drop: 8.53e-03 V
+    Percentage drop  : 1.22 %
+
+against 9.89 mV (1.41%) in the sixth run. The worst tile now has a strap
+of its net within 0.854 um of its centre.
