@@ -51,9 +51,20 @@ freeze*).
 
 ## Open items
 
-- The top's seventh whole run has not yet given its verdict; ir (VSS),
-  routing, levels, goals and record were still running when this was
-  written, so `runs/signoff.csv` still holds the earlier top figures.
+- The top's seventh whole run has not yet given its verdict. IR drop
+  passes (1.22% VDD, 1.58% VSS). Its routing check, which holds the
+  routed wires to the technology LEF's rules with OpenROAD's rule checker
+  in vertical strips, found 0 markers in the strips west of x 241.6 um
+  and 137 in the three strips from 241.6 to 425.5 um (66 on M3, 31 on M2,
+  20 on M6, 10 on M5, 10 on M7: EOL keep-out, corner and metal spacing
+  and min width, many in rows such as y 116.959 um), and was still
+  working east when this was written. The router's own checker finds none
+  of them on the same DEF (0 in the box x 300 to 330 um, y 100 to 140 um,
+  where OpenROAD's finds 102), and the kit's DRC deck passed the GDS.
+  The cause is not yet found; the denser band straps of runs 6 and 7 (M5
+  every 5.4 um with M2-M5 via stacks) are the first suspect, since the
+  routing check passed on the earlier grid (runs 3 and 4) and run 6 never
+  reached it. `runs/signoff.csv` still holds the earlier top figures.
 - The tile needs a whole run on the final commit: its testbench changed
   (commit 16bfa76) after tile_signoff_8, whose only miss was the
   gate-level check that this commit fixed (24 of 24 alone).
