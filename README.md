@@ -61,10 +61,12 @@ freeze*).
   working east when this was written. The router's own checker finds none
   of them on the same DEF (0 in the box x 300 to 330 um, y 100 to 140 um,
   where OpenROAD's finds 102), and the kit's DRC deck passed the GDS.
-  The cause is not yet found; the denser band straps of runs 6 and 7 (M5
-  every 5.4 um with M2-M5 via stacks) are the first suspect, since the
-  routing check passed on the earlier grid (runs 3 and 4) and run 6 never
-  reached it. `runs/signoff.csv` still holds the earlier top figures.
+  The same checker finds 80 markers in that box on the layout of run
+  top_route_9, so they come with the grid of runs 6 and 7 (M5 every
+  5.4 um in the band with its M2-M5 via stacks, M6 every 10.8 um), not
+  with the ECO stage or the moved M7 pairs; the routing check passed on
+  the earlier grid (runs 3 and 4), and run 6 never reached it. The cause
+  is not yet found. `runs/signoff.csv` still holds the earlier top figures.
 - The tile needs a whole run on the final commit: its testbench changed
   (commit 16bfa76) after tile_signoff_8, whose only miss was the
   gate-level check that this commit fixed (24 of 24 alone).
