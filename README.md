@@ -54,11 +54,11 @@ freeze*).
 - The top's seventh whole run has not yet given its verdict. IR drop
   passes (1.22% VDD, 1.58% VSS). Its routing check, which holds the
   routed wires to the technology LEF's rules with OpenROAD's rule checker
-  in vertical strips, found 0 markers in the strips west of x 241.6 um
-  and 137 in the three strips from 241.6 to 425.5 um (66 on M3, 31 on M2,
-  20 on M6, 10 on M5, 10 on M7: EOL keep-out, corner and metal spacing
-  and min width, many in rows such as y 116.959 um), and was still
-  working east when this was written. The router's own checker finds none
+  in vertical strips, found 216 markers in the strips from x 241.6 to
+  681.3 um and none west or east of them (115 EOL keep-out, 35 metal
+  spacing, 26 corner spacing, 22 min width, 18 EOL spacing; most on M3
+  and M2, many in rows such as y 116.959 um). It was repeating the search
+  with larger tiles when this was written. The router's own checker finds none
   of them on the same DEF (0 in the box x 300 to 330 um, y 100 to 140 um,
   where OpenROAD's finds 102), and the kit's DRC deck passed the GDS.
   The same checker finds 80 markers in that box on the layout of run
