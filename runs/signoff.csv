@@ -3,19 +3,19 @@ lpm_cluster,bench_lanes,4
 lpm_cluster,bench_level_cycles,8
 lpm_cluster,bench_lookup_latency_cycles,135
 lpm_cluster,bench_lookups_per_kclk,2000
-lpm_cluster,cell_area_um2,13247.6
+lpm_cluster,cell_area_um2,13510.4
 lpm_cluster,core_area_um2,131533
 lpm_cluster,die_area_um2,457810
 lpm_cluster,excepted_endpoints,0
 lpm_cluster,exceptions,1
-lpm_cluster,hold_slack_ns,0.009824
+lpm_cluster,hold_slack_ns,0.008577
 lpm_cluster,period_ns,0.709
-lpm_cluster,power_mw,399.652
-lpm_cluster,setup_slack_ns,-0.005203
+lpm_cluster,power_mw,402.349
+lpm_cluster,setup_slack_ns,0.003209
 lpm_cluster,sustained_over_architecture,1
-lpm_cluster,synth_cells,59272
+lpm_cluster,synth_cells,59269
 lpm_cluster,timed_endpoints,85188
-lpm_cluster,wire_length_um,2.43552e+06
+lpm_cluster,wire_length_um,2.48207e+06
 lpm_tile,bench_lanes,4
 lpm_tile,bench_level_cycles,8
 lpm_tile,bench_lookup_latency_cycles,135
