@@ -342,9 +342,18 @@ sixth run's record said 0.7 um, but the new floorplan check measured up to
 1.294 um on that layout), and the ECO stage after the detailed route (the
 record *Top clock tree and routing*).
 
-Every check that had reported by 08:40 passed, in this order (seconds from
-the start): lock (0), size (184), structure (188), design (193), bench (217), coverage (239), equiv (323), placement (632), rtl (674), gatesim (745), crossings (861), mutants (959), grid (5121), drc (5628), macros (6171), lvs (6482), electrical (8164), parasitics (8176), slack (8179), corners (8180), power (9333), exceptions (12274), constrained (12275), clocks (12276), sdc (12276). The ir check had finished VDD and was on VSS,
-and routing, levels, goals and record had not reported.
+The run ended at 09:42 with one failing check::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lpm_tile: build/signoff/lpm_tile/report.json says FAIL
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL lpm_cluster (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check reads the tile's own sign-off report, which was then that
+of tile_signoff_8, failed on its gate-level runs by a testbench fault that
+commit 16bfa76 fixed (the record *Tile sign-off*). Every other check
+passed, in this order (seconds from the start): lock (0), size (184), structure (188), design (193), bench (217), coverage (239), equiv (323), placement (632), rtl (674), gatesim (745), crossings (861), mutants (959), grid (5121), drc (5628), macros (6171), lvs (6482), electrical (8164), parasitics (8176), slack (8179), corners (8180), power (9333), exceptions (12274), constrained (12275), clocks (12276), sdc (12276), ir (13427), routing (15706), goals (0).
+The run wrote its figures to ``runs/signoff.csv``.
 
 Electrical, which failed the sixth run on two slews, passes, and no slew
 at SS in either mode reaches 290 ps::
@@ -366,10 +375,12 @@ The worst setup path runs from ``u_hub.u_config.cfg_data[1]`` into
 ``u_tile6``. The flow's own timer read +14.3 ps on the same layout, one
 corner a session, and flat timing +13.9 ps.
 
-IR drop on VDD, from the solver's report in the run's ``ir`` folder::
+IR drop, from the solver's reports in the run's ``ir`` folder::
 
-    Worstcase IR drop: 8.53e-03 V
-    Percentage drop  : 1.22 %
+    Net VDD  Worstcase IR drop: 8.53e-03 V   Percentage drop: 1.22 %
+    Net VSS  Worstcase IR drop: 1.11e-02 V   Percentage drop: 1.58 %
 
-against 9.89 mV (1.41%) in the sixth run. The worst tile now has a strap
-of its net within 0.854 um of its centre.
+against 9.89 mV (1.41%) and 11.1 mV (1.58%) in the sixth run. Power at the
+workload is 402.35 mW, with each tile counted at the 41.56 mW of its own
+run. The whole run took 4 hours 41 minutes at twelve jobs; the routing
+check reported last among the layout checks, at 15,706 s.

@@ -19,13 +19,13 @@ run with its commit, and the run records in `runs/` hold the report lines.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | 27 of 28 checks pass on the current layout in tile_signoff_8 (gatesim failed on a testbench fault since fixed and passed alone); a whole run on the final commit follows the top's | whole run top_signoff_7 in progress: 25 checks pass (below); ir, routing, levels, goals and record not yet reported |
+| Sign-off verdict | SIGNOFF PASS at both levels | 27 of 28 checks pass on the current layout in tile_signoff_8 (gatesim failed on a testbench fault since fixed and passed alone); a whole run on the final commit follows the top's | **SIGNOFF FAIL** on levels alone, from the tile's failing report of the time; 28 checks pass (top_signoff_7) |
 | Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_8); shift +1,944.2 ps (flow, one corner a session) | +3.2 ps (top_signoff_7); shift +1,765.6 ps |
 | Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_8) | +8.6 ps at FF, +20.6 ps at SS (top_signoff_7) |
 | Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met (slack and clocks checks pass, top_signoff_7) |
-| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_8) | 1.22% VDD (top_signoff_7; VSS not yet reported); 1.41% VDD, 1.58% VSS in top_signoff_6 |
-| Power at the workload | (figure) | 41.6 mW (tile_signoff_8) | power check passes (top_signoff_7; figure with the verdict) |
-| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_8) | 457,810 um2 (goal with the verdict) |
+| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_8) | 1.22% VDD, 1.58% VSS (top_signoff_7) |
+| Power at the workload | (figure) | 41.6 mW (tile_signoff_8) | 402.3 mW (top_signoff_7) |
+| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_8) | 457,810 um2 (goal met, top_signoff_7) |
 | SLVT share | <= 25% of cells | 0.00% (`make slvt-share`, top_route_12) | 12.73% (11,939 of 93,816 cells, top_route_12) |
 | DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_8) | pass (top_signoff_7) |
 | Flat timing across the hierarchy | >= 0 | | +13.9 ps setup at SS, +6.6 ps hold at FF; shift +839.7 ps setup (`make flat-timing`, top_route_12) |
@@ -34,16 +34,14 @@ run with its commit, and the run records in `runs/` hold the report lines.
 | Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_signoff_7) | |
 | Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 85 files, hand-off views and the top's merged GDS included (`make check-withdrawn`, top_route_12) | |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile, testbench at commit 22e86d3) | 27 of 30, 19 of 20 (top_signoff_7) |
-| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,277 synthesized, 93,816 placed (top_route_12) |
+| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,269 synthesized, 93,816 placed (top_signoff_7, top_route_12) |
 
 The tile's layout is the one signed off in tile_signoff_5 and tile_signoff_6
 (its DEF unchanged since); tile_signoff_8 ran at commit e77876d. The top's
 figures come from its seventh whole run, top_signoff_7, at commit 49d8ddd on
 the layout of run top_route_12, and from the project's own checks on the same
-layout (the record *Own sign-off checks*). Passed so far in top_signoff_7:
-lock, size, structure, design, bench, coverage, equiv, placement, rtl,
-gatesim, crossings, mutants, grid, drc, macros, lvs, electrical, parasitics,
-slack (36 of 36), corners, power, exceptions, constrained, clocks and sdc.
+layout (the record *Own sign-off checks*). `runs/signoff.csv` holds the
+figures that top_signoff_7 recorded.
 The RTL is frozen at commit 12a55bf, with two later changes: the tiles'
 scan chains joined in the top's RTL, and the registered `key_ready` and
 `result_valid` that removed the reset's feed-through (the record *RTL
@@ -51,22 +49,12 @@ freeze*).
 
 ## Open items
 
-- The top's seventh whole run has not yet given its verdict. IR drop
-  passes (1.22% VDD, 1.58% VSS). Its routing check, which holds the
-  routed wires to the technology LEF's rules with OpenROAD's rule checker
-  in vertical strips, found 216 markers in the strips from x 241.6 to
-  681.3 um and none west or east of them (115 EOL keep-out, 35 metal
-  spacing, 26 corner spacing, 22 min width, 18 EOL spacing; most on M3
-  and M2, many in rows such as y 116.959 um). It was repeating the search
-  with larger tiles when this was written. The router's own checker finds none
-  of them on the same DEF (0 in the box x 300 to 330 um, y 100 to 140 um,
-  where OpenROAD's finds 102), and the kit's DRC deck passed the GDS.
-  The same checker finds 80 markers in that box on the layout of run
-  top_route_9, so they come with the grid of runs 6 and 7 (M5 every
-  5.4 um in the band with its M2-M5 via stacks, M6 every 10.8 um), not
-  with the ECO stage or the moved M7 pairs; the routing check passed on
-  the earlier grid (runs 3 and 4), and run 6 never reached it. The cause
-  is not yet found. `runs/signoff.csv` still holds the earlier top figures.
+- The top's seventh whole run (top_signoff_7) ended SIGNOFF FAIL on one
+  check, levels, because the tile's own sign-off report at that time was
+  tile_signoff_8's FAIL (its gate-level miss, since fixed in the
+  testbench). Its other 28 checks pass, routing (6 of 6), IR drop (1.22%
+  VDD, 1.58% VSS), electrical, slack (36 of 36), DRC and LVS among them.
+  The top needs one more whole run after the tile's passes.
 - The tile needs a whole run on the final commit: its testbench changed
   (commit 16bfa76) after tile_signoff_8, whose only miss was the
   gate-level check that this commit fixed (24 of 24 alone).
