@@ -27,7 +27,7 @@ lpm_tile,excepted_endpoints,0
 lpm_tile,exceptions,1
 lpm_tile,hold_slack_ns,0.004049
 lpm_tile,period_ns,0.709
-lpm_tile,power_mw,41.5543
+lpm_tile,power_mw,41.5569
 lpm_tile,setup_slack_ns,0.003439
 lpm_tile,synth_cells,12920
 lpm_tile,timed_endpoints,23507

@@ -182,3 +182,20 @@ testbench is the cluster's, whose RTL changed (``key_ready`` and
       PASS  slack        36 of 36 items passed, 183 s
       PASS  ir           2 of 2 items passed, 718 s
       PASS  goals        1 of 1 items passed, 0 s
+
+Ninth run
+---------
+
+With the testbench's output checks starting after the first reset edge
+(commit 16bfa76), the tile's ninth whole run (run tile_signoff_9, commit
+e3f9c50, the same layout) passed, at eight jobs in 12.5 minutes::
+
+    PASS  gatesim      24 of 24 items passed, 680 s
+    PASS  mutants      2 of 2 items passed, 736 s
+    PASS  ir           2 of 2 items passed, 753 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +3.4 ps at SS and hold +4.0 ps at FF, IR drop 0.54% (VDD) and
+0.59% (VSS), power 41.56 mW, and the die area meets its new goal at
+13,243 um2. The run rewrote the tile's figures in ``runs/signoff.csv``.

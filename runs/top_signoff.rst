@@ -384,3 +384,11 @@ against 9.89 mV (1.41%) and 11.1 mV (1.58%) in the sixth run. Power at the
 workload is 402.35 mW, with each tile counted at the 41.56 mW of its own
 run. The whole run took 4 hours 41 minutes at twelve jobs; the routing
 check reported last among the layout checks, at 15,706 s.
+
+After tile_signoff_9 passed, the levels check alone was run on the same
+top layout (``--only levels``, its own output folder) and passed::
+
+    PASS  levels       1 of 1 items passed, 184 s
+
+That is no whole run: the top's verdict stays the FAIL of top_signoff_7
+until a whole run on the current commit gives its own.
