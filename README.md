@@ -19,29 +19,32 @@ run with its commit, and the run records in `runs/` hold the report lines.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | 27 of 28 checks pass on the current layout in tile_signoff_8 (gatesim failed on a testbench fault since fixed and passed alone); a whole run on the final commit follows the top's | **SIGNOFF FAIL** on levels alone, from the tile's failing report of the time; 28 checks pass (top_signoff_7) |
-| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_8); shift +1,944.2 ps (flow, one corner a session) | +3.2 ps (top_signoff_7); shift +1,765.6 ps |
-| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_8) | +8.6 ps at FF, +20.6 ps at SS (top_signoff_7) |
+| Sign-off verdict | SIGNOFF PASS at both levels | **SIGNOFF PASS** (tile_signoff_9, commit e3f9c50) | **not signed off**: SIGNOFF FAIL on levels alone, which read the tile's failing report of the time; the other 28 checks pass (top_signoff_7, commit 49d8ddd), and levels alone passes once the tile's run passed |
+| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_9); shift +1,944.2 ps (flow, one corner a session) | +3.2 ps (top_signoff_7); shift +1,765.6 ps |
+| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_9) | +8.6 ps at FF, +20.6 ps at SS (top_signoff_7) |
 | Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met (slack and clocks checks pass, top_signoff_7) |
-| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_8) | 1.22% VDD, 1.58% VSS (top_signoff_7) |
-| Power at the workload | (figure) | 41.6 mW (tile_signoff_8) | 402.3 mW (top_signoff_7) |
-| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_8) | 457,810 um2 (goal met, top_signoff_7) |
+| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_9) | 1.22% VDD, 1.58% VSS (top_signoff_7) |
+| Power at the workload | (figure) | 41.6 mW (tile_signoff_9) | 402.3 mW (top_signoff_7) |
+| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_9) | 457,810 um2 (goal met, top_signoff_7) |
 | SLVT share | <= 25% of cells | 0.00% (`make slvt-share`, top_route_12) | 12.73% (11,939 of 93,816 cells, top_route_12) |
-| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_8) | pass (top_signoff_7) |
+| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_9) | pass (top_signoff_7) |
 | Flat timing across the hierarchy | >= 0 | | +13.9 ps setup at SS, +6.6 ps hold at FF; shift +839.7 ps setup (`make flat-timing`, top_route_12) |
 | One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, top_signoff_7) | |
 | Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, top_signoff_7) | |
 | Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_signoff_7) | |
 | Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 85 files, hand-off views and the top's merged GDS included (`make check-withdrawn`, top_route_12) | |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile, testbench at commit 22e86d3) | 27 of 30, 19 of 20 (top_signoff_7) |
+| Mutants caught | 26 of 30, 14 of 20 control | pass (tile_signoff_9) | 27 of 30, 19 of 20 (top_signoff_7) |
 | Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,269 synthesized, 93,816 placed (top_signoff_7, top_route_12) |
 
-The tile's layout is the one signed off in tile_signoff_5 and tile_signoff_6
-(its DEF unchanged since); tile_signoff_8 ran at commit e77876d. The top's
+The tile's figures come from its ninth whole run, tile_signoff_9, at
+commit e3f9c50, on the layout signed off since tile_signoff_5. The top's
 figures come from its seventh whole run, top_signoff_7, at commit 49d8ddd on
 the layout of run top_route_12, and from the project's own checks on the same
 layout (the record *Own sign-off checks*). `runs/signoff.csv` holds the
-figures that top_signoff_7 recorded.
+figures that top_signoff_7 and tile_signoff_9 recorded. The commits after
+49d8ddd change the flow's reports, the records and CI, not the layouts:
+CI rebuilt both levels from a clean clone at f7cf012 and its flow
+figures equal those of top_route_12 to the tenth of a picosecond.
 The RTL is frozen at commit 12a55bf, with two later changes: the tiles'
 scan chains joined in the top's RTL, and the registered `key_ready` and
 `result_valid` that removed the reset's feed-through (the record *RTL
@@ -49,15 +52,15 @@ freeze*).
 
 ## Open items
 
-- The top's seventh whole run (top_signoff_7) ended SIGNOFF FAIL on one
-  check, levels, because the tile's own sign-off report at that time was
-  tile_signoff_8's FAIL (its gate-level miss, since fixed in the
-  testbench). Its other 28 checks pass, routing (6 of 6), IR drop (1.22%
-  VDD, 1.58% VSS), electrical, slack (36 of 36), DRC and LVS among them.
-  The top needs one more whole run after the tile's passes.
-- The tile needs a whole run on the final commit: its testbench changed
-  (commit 16bfa76) after tile_signoff_8, whose only miss was the
-  gate-level check that this commit fixed (24 of 24 alone).
+- The top is not signed off. Its seventh whole run (top_signoff_7, commit
+  49d8ddd, layout of run top_route_12) ended SIGNOFF FAIL on one check,
+  levels, because the tile's own report at that time was tile_signoff_8's
+  FAIL (a testbench fault in the gate-level runs, fixed in commit 16bfa76).
+  Its other 28 checks pass, routing (6 of 6), IR drop (1.22% VDD, 1.58%
+  VSS), electrical, slack (36 of 36), DRC and LVS among them. After the
+  tile's ninth run passed, levels alone passed on the same layout. A whole
+  run of the top on the current commit has to give the verdict; it takes
+  about 4 hours 40 minutes at twelve jobs.
 - Release 1.0 (`make signoff` in one call from a clean clone, with the
   sign-off command's release bars) has not been made.
 - `make ci` passed from a clean clone with an empty HOME at commit f7cf012
