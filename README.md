@@ -63,10 +63,12 @@ freeze*).
   about 4 hours 40 minutes at twelve jobs.
 - Release 1.0 (`make signoff` in one call from a clean clone, with the
   sign-off command's release bars) has not been made.
-- `make ci` passed from a clean clone with an empty HOME at commit f7cf012
-  in 61 minutes, while the top's whole sign-off ran beside it at twelve
-  jobs and CI ran at low priority; its time alone with the two make jobs
-  was not measured (about 50 minutes before, at one job).
+- `make ci` passed through `.ci/run` from a clean clone with an empty
+  HOME at commit 984cc54 in 54.5 minutes (3,267 s) alone on the build
+  machine, with the function checks beside the flow and both levels' GDS
+  now built for the withdrawn-shape check; the top's detailed route and
+  ECO stage took 27 of them. That is still above the specification's 30
+  minutes.
 - A key of a table that no lane admits joins the first lane with a
   non-zero mask and room, not the least loaded one. With one word in ten
   naming such a table on split tables, the bench's `schedule` run reads
