@@ -87,7 +87,6 @@ ci-equiv: ci-flow
 # sign-off: every level to GDS, the sign-off command on each, then the project's own checks
 
 STA ?= sta
-SIGNOFF_CORES := 8
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 FLAT_THREADS := 4
@@ -95,23 +94,53 @@ FLAT_TIMEOUT := 3600
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_TIMING_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
-.PHONY: signoff signoff-build signoff-tile signoff-top flat-timing $(FLAT_TIMING_RUNS) slvt-share \
+.PHONY: signoff signoff-build signoff-build-tile signoff-build-top signoff-beside signoff-equiv signoff-tile signoff-top flat-timing $(FLAT_TIMING_RUNS) slvt-share \
   check-floorplan-top floorplan-final-tile floorplan-final-top
 
-# The build stops the sign-off at its first failure. After it, every run and check goes
-# on past a failure (-k), and make fails at the end if any did.
-signoff: signoff-build
-	$(MAKE) --no-print-directory -k signoff-tile signoff-top signoff-own SCAN_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
+# The sign-off of a release, from a clean checkout, in one call:
+#  1. the kit and the tile to GDS and views; a failure here stops the sign-off;
+#  2. the tile's whole sign-off beside the top's build, since the top's levels and power
+#     checks read the tile's report (a hardened block is signed off before its top);
+#  3. the top's whole sign-off beside the project's own checks, the equivalence of each
+#     level's routed netlist, and the hand-off views with their check.
+# Steps 2 and 3 go on past a failure (-k), and make fails at the end if any part did.
+# Thread counts are pinned: the top's flow 8 and the tile's sign-off 6 jobs; then the
+# top's sign-off 12 jobs and one own check at a time (4 threads at most).
+# SIGNOFF_RELEASE holds the sign-off command's release bars; with an item open it must
+# be emptied on the command line, and the run is then no release.
+SIGNOFF_RELEASE ?= --release
+SIGNOFF_TILE_CORES := 6
+SIGNOFF_TOP_CORES := 12
+SIGNOFF_SCAN_NETLIST = SCAN_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
 
-signoff-build: kit
+signoff: signoff-build-tile
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-build-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-beside $(SIGNOFF_SCAN_NETLIST) || status=1; \
+	exit $$status
+
+signoff-build: signoff-build-tile
+	$(MAKE) --no-print-directory signoff-build-top
+
+signoff-build-tile: kit
 	$(MAKE) --no-print-directory gds-tile views-tile views-tile-typical
+
+signoff-build-top:
 	$(MAKE) --no-print-directory gds-top
 
 signoff-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_RELEASE)
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RELEASE)
+
+# one after another, beside the top's sign-off
+signoff-beside:
+	$(MAKE) --no-print-directory -k -j 1 signoff-own signoff-equiv handoff check-views $(SIGNOFF_SCAN_NETLIST)
+
+signoff-equiv:
+	$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_NETLIST=$(BUILD)/$(TILE)/6_final.v
+	$(MAKE) --no-print-directory equiv-top EQUIV_TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v
 
 signoff-own: flat-timing slvt-share floorplan-final-tile floorplan-final-top check-withdrawn
 

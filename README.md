@@ -97,11 +97,19 @@ come the sign-off command's early check of each placed level, the
 floorplan, scan-chain, feed-point and withdrawn-shape checks, and
 equivalence of each level's routed netlist with the RTL.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on the tile and then on the top, and then the project's
-own checks (four-state and random-start simulation, scan shift through
-every chain, flat timing across the hierarchy at each corner and mode, the
-SLVT share, the floorplan checks and the withdrawn-shape check).
+`make signoff` is the release run. From a clean checkout it builds the
+kit and the tile to GDS and views, then runs the tile's whole sign-off
+beside the top's build (the top's levels and power checks read the tile's
+report), then the top's whole sign-off beside the project's own checks
+(four-state and random-start simulation, scan shift through every chain,
+flat timing across the hierarchy at each corner and mode, the SLVT share,
+the floorplan checks, the withdrawn-shape check, equivalence of each
+level's routed netlist with the RTL, and the hand-off views with their
+check). Both sign-off runs carry the sign-off command's release bars
+(`--release`), which allow nothing open and compare every main figure
+with `runs/signoff.csv`. Thread counts are pinned: eight for the flow, six
+jobs for the tile's sign-off, twelve for the top's, four at most for an
+own check.
 `make handoff` writes each level's views for chip integration into
 `build/handoff/` and `make check-views` holds their pins and nets to the
 netlists; the integration notes list them. `make kit` derives the memory
