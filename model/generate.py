@@ -113,7 +113,7 @@ if __package__ in (None, ""):
 from model.lpm_model import (  # noqa: E402
     CODE_CONFIG, CODE_ERROR, CODE_HIT, CODE_MISS, CONFIG_TABLE, DATA_MASK, ERROR_NO_ADMIT,
     LANES, LAST_LEVEL, OP_LOG_CAPTURE, OP_LOG_CLEAR, OP_LOG_READ, TABLES,
-    EccLog, Image, ModelError, Prefix, TrieNode, beat_hex, compile_lane, decode,
+    EccLog, Image, ModelError, Prefix, TrieNode, beat_hex, closed_frame, compile_lane, decode,
     fence_beat, find_node, frame_order, frame_write_beat, internal_bit, key_word, level_of,
     log_beat, mask_write_beat, node_write_beats, packet, popcount, ready_at_edges, reference_lookup,
     result_word, ring_frame, taken_at_edges, walk, write_results)
@@ -164,7 +164,10 @@ class Case:
         return tag
 
     def frame(self, lane, order):
-        for e, entry in enumerate(ring_frame(order)):
+        self.frame_entries(lane, ring_frame(order))
+
+    def frame_entries(self, lane, entries):
+        for e, entry in enumerate(entries):
             self.beats.append(frame_write_beat(self.next_tag(), lane, e, entry))
             self.ops.append(Op("frame", lane=lane, entry_number=e, entry=entry))
 
@@ -1188,7 +1191,8 @@ def comb_keys(rng, path, prefixes, full_levels=8, leaves=True):
 def case_banks():
     case = Case("banks", 19, "Tries with full nodes in every bank, node writes under traffic, single errors "
                 "in every bank, a log sweep of every lane of every tile, log read bursts under traffic, "
-                "a misroute caught by every bank, and a frame rewrite under a live mask.")
+                "a misroute caught by every bank, and a frame rewrite under a live mask with one class of "
+                "entries closed to new keys.")
     rng = case.rng
     orders = [[0, 7, 1, 3, 2, 4, 6, 5],
               [2, 0, 4, 6, 1, 7, 3, 5],
@@ -1329,9 +1333,12 @@ def case_banks():
         for node_tile, lane, index, node in planted:
             case.node(node_tile, lane, index, node)
 
-    # a new ring for lane 0 under its live mask, with no mask write after it
+    # A new ring for lane 0 under its live mask, with no mask write after it.
+    # Entries 7 and 15 take no new key and hold the ring reversed, so an entry
+    # read in the wrong cycle sends the contexts of its neighbour to tiles that
+    # misroute them.
     order = [6, 2, 5, 0, 3, 1, 4, 7]
-    case.frame(0, order)
+    case.frame_entries(0, closed_frame(order, 7, order[::-1]))
     scratch = Image()
     case.layouts[0] = compile_lane(scratch, 0, order, {0: case.tables[(0, 0)]})
     case.write_nodes(scratch)

@@ -446,6 +446,9 @@ def write_results(image, layout, result_values):
 
 # frame table
 
+INTAKE_BITS = sum(8 << (4 * d) for d in range(TILES))
+
+
 def ring_entry(order):
     ring_tiles(order)
     entry = 0
@@ -461,6 +464,16 @@ def ring_entry(order):
 
 def ring_frame(order):
     return [ring_entry(order)] * 16
+
+
+def closed_frame(order, closed, other):
+    """The ring of order in every entry but those of class closed, which take no
+    new key and route by the ring other instead."""
+    entries = ring_frame(order)
+    shut = ring_entry(other) & ~INTAKE_BITS
+    for e in (closed, closed + 8):
+        entries[e] = shut
+    return entries
 
 
 def entry_sources(entry):
@@ -481,14 +494,22 @@ def check_entry(entry, continuing=tuple(range(TILES)), where="entry"):
 
 
 def frame_order(entries, lane=0):
-    """Ring order that a lane's 16 frame entries describe."""
+    """Ring order that a lane's 16 frame entries describe.
+
+    A context comes back to the hub every 8 cycles, so it is routed by entries
+    e and e + 8 alone, the class of the entry that placed it. A class whose two
+    entries take no new key never holds a context and may route as it likes.
+    The other entries must be equal."""
     if len(entries) != 16:
         raise FrameError(f"lane {lane} needs 16 frame entries")
     for e, entry in enumerate(entries):
         check_entry(entry, where=f"lane {lane} entry {e}")
-    if any(entry != entries[0] for entry in entries):
-        raise FrameError(f"lane {lane}: the model supports schedules whose 16 entries are equal")
-    entry = entries[0]
+    used = [entries[e] for e in range(16) if entry_intake(entries[e % 8]) or entry_intake(entries[e % 8 + 8])]
+    if not used:
+        raise FrameError(f"lane {lane}: no entry takes new keys")
+    if any(entry != used[0] for entry in used):
+        raise FrameError(f"lane {lane}: the model supports schedules whose entries that carry contexts are equal")
+    entry = used[0]
     intake = entry_intake(entry)
     if len(intake) != 1:
         raise FrameError(f"lane {lane}: a ring takes new keys at exactly one tile, not {intake}")

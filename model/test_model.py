@@ -11,9 +11,9 @@ from model import generate  # noqa: E402
 from model.lpm_model import (  # noqa: E402
     CODE_ERROR, CODE_HIT, CODE_MISS, DATA_MASK, DATA_POSITION, ERROR_MISROUTE,
     ERROR_UNCORRECTABLE, EVENT_CORRECTED, EVENT_MISROUTE, EVENT_UNCORRECTABLE,
-    CapacityError, EccLog, FrameError, Image, ModelError, Prefix, TrieNode, check_entry, compile_lane,
-    decode, encode, find_node, frame_order, image_walk, plant_double, plant_single, ready_at_edges,
-    reference_lookup, reset_edges, result_kept, ring_entry, ring_frame, syndrome_of_flips, taken_at_edges)
+    CapacityError, EccLog, FrameError, Image, ModelError, Prefix, TrieNode, check_entry, closed_frame,
+    compile_lane, decode, encode, entry_intake, find_node, frame_order, image_walk, plant_double, plant_single,
+    ready_at_edges, reference_lookup, reset_edges, result_kept, ring_entry, ring_frame, syndrome_of_flips, taken_at_edges)
 
 
 def random_prefixes(rng, count, lengths=None):
@@ -254,6 +254,21 @@ class Frames(unittest.TestCase):
         with self.assertRaises(FrameError) as raised:
             frame_order(entries)
         self.assertIn("entry 5", str(raised.exception))
+
+    def test_closed_class(self):
+        order = [6, 2, 5, 0, 3, 1, 4, 7]
+        entries = closed_frame(order, 7, order[::-1])
+        self.assertEqual(entry_intake(entries[7]), [])
+        self.assertEqual(entry_intake(entries[15]), [])
+        self.assertNotEqual(entries[15], entries[14])
+        self.assertEqual(frame_order(entries), order)
+
+    def test_other_ring_in_open_class_rejected(self):
+        order = list(range(8))
+        entries = closed_frame(order, 7, order[::-1])
+        entries[15] = ring_entry(order[::-1])
+        with self.assertRaises(FrameError):
+            frame_order(entries)
 
     def test_two_rings_rejected(self):
         entry = 0
