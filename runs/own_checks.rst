@@ -3,11 +3,13 @@ Own sign-off checks
 
 The sign-off command leaves out flat timing across the hierarchy, the SLVT
 share and the floorplan targets of the top. These are checked by the
-project's own scripts, which ``make signoff-own`` runs after the two whole
-sign-off runs. ``make signoff`` builds both levels to GDS and then runs the
-tile's sign-off, the top's sign-off and every own check with ``make -k``,
-so that one failure does not hide the others. Make fails at the end if any
-of them failed.
+project's own scripts, which ``make signoff-own`` runs. ``make signoff``
+builds the tile to GDS, runs the tile's whole sign-off beside the top's
+build, and then the top's whole sign-off beside every own check, the
+equivalence of each level's routed netlist and the hand-off views with
+their check. After the build every part runs with ``make -k``, so that one
+failure does not hide the others, and make fails at the end if any of them
+failed.
 
 =========================== ================================= ====================================
 Target                       Script                            Fails on

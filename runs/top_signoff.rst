@@ -74,8 +74,24 @@ After the run the config case gained a lane 3 mask write behind queued
 lane 3 keys and lone second words through every intake position. A
 mutants-only run on the same RTL (``build/signoff/ver3_mut``) then caught 27
 of 30, with the ``lpm_hub.sv:264`` and ``lpm_key_intake.sv:90`` mutants
-caught. The three left change only the cycle of placement or the pointer of
-an ended walk, so no port shows them. The pending row was removed.
+caught. The pending row was removed.
+
+The three left were first taken to change only the cycle of placement or
+the pointer of an ended walk. For two of them that holds. With the limit
+of ``lpm_placement.sv:86`` stuck at 2, a cycle that stages a response can
+place two keys instead of one, which moves result cycles but no value or
+order; in the bench's cases two lanes were never eligible in such a cycle
+(0 of 574 stagings in ``banks``). ``update_pointer`` stuck at 1 changes
+the pointer only of a walk that has ended, and the tile's ``ctx_out`` shows
+it but the cluster's ports do not. The third claim was wrong. The frame
+table's read address mutant (``lpm_frame_table.sv:32``) reads entry 15 in
+the cycle of entry 14, and every case wrote the same ring into all 16
+entries, so the wrong entry routed alike. The ``banks`` case now gives lane
+0 a last ring whose entries 7 and 15 take no new key and route by the
+reversed ring; a copy of the RTL with this mutant then fails ``banks``
+with misroute errors (``expected code 1 tag 221 value 0e76, got code 2``),
+and the real RTL passes all 12 runs. The change came after release 1.0, so
+the release run's mutant figures are from the earlier vectors.
 
 Timing
 ~~~~~~
