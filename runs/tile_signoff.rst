@@ -199,3 +199,42 @@ e3f9c50, the same layout) passed, at eight jobs in 12.5 minutes::
 Setup is +3.4 ps at SS and hold +4.0 ps at FF, IR drop 0.54% (VDD) and
 0.59% (VSS), power 41.56 mW, and the die area meets its new goal at
 13,243 um2. The run rewrote the tile's figures in ``runs/signoff.csv``.
+
+Tenth run, with the release bars
+--------------------------------
+
+The release bars (``--release``) compare every main figure with
+``runs/signoff.csv`` and allow nothing open. They were first tried on the
+tile's existing layout at commit 7aa2b02 (run tile_signoff_10, eight jobs,
+its own output folder), which passed in 692 s with all 18 recorded figures
+within their bounds::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Eleventh run, release 1.0
+-------------------------
+
+The tile's run in the release (run tile_signoff_11, commit 95c6124, from a
+clean clone with an empty build folder, six jobs beside the top's build)
+rebuilt the layout exactly (its final DEF has the checksum of every earlier
+build of this layout) and passed in 849 s::
+
+    PASS  mutants      2 of 2 items passed, 847 s
+    PASS  drc          3 of 3 items passed, 849 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=========================== ================ ================
+Figure                       tile_signoff_9   tile_signoff_11
+=========================== ================ ================
+setup at SS                  +3.4 ps          +3.4 ps
+hold at FF                   +4.0 ps          +4.0 ps
+IR drop VDD, VSS             0.54%, 0.59%     0.54%, 0.59%
+power at the workload        41.56 mW         41.56 mW
+mutants, all and control     pass             29 of 30, 18 of 20
+die area                     13,243 um2       13,243 um2
+=========================== ================ ================
