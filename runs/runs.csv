@@ -65,3 +65,5 @@ top_route_12,2026-12-25,002b064,lpm_cluster,route,14.3,0.0,8.7,0,0,13510.4,93816
 top_signoff_7,2026-12-25,49d8ddd,lpm_cluster,signoff,3.2,,8.6,,0,13510.4,93816,"SIGNOFF FAIL on levels alone (the tile's report was tile_signoff_8's FAIL); 28 checks pass incl. routing, electrical, slack 36 of 36, IR 1.22% VDD and 1.58% VSS, DRC, LVS; 402.35 mW"
 tile_signoff_9,2026-12-25,e3f9c50,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"SIGNOFF PASS: 28 checks passed, die-area goal met; testbench output checks from the first reset edge (16bfa76); layout unchanged"
 top_function_1,2026-12-25,fd44e5a,lpm_cluster,function,,,,,,,,"sign-off bench, coverage and mutants only (--only, own output folder): bench 15 of 15, mutants 28 of 30 and 19 of 20 control; the frame-table read-address mutant is now caught by the banks case; survivors lpm_placement.sv:86, lpm_lane.sv:226 and lpm_lane.sv:337"
+tile_signoff_10,2026-12-25,7aa2b02,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"SIGNOFF PASS with the release bars (--release) on the existing layout, own output folder: 29 checks, record 18 of 18 within bounds"
+tile_signoff_11,2026-12-25,95c6124,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"release 1.0, clean clone, --release at six jobs beside the top's build: SIGNOFF PASS, 29 checks, record 18 of 18; mutants 29 of 30 and 18 of 20 control; final DEF checksum as in every earlier build"
