@@ -405,3 +405,24 @@ reset's paths; top_route_12's is from the per-mode reports
 (``6_final.func.summary``, ``6_final.shift.summary``). The whole chain
 from the floorplan to the GDS took about 41 minutes on 8 threads, 22 of
 them in the route stage.
+
+The ECO stage fails on leftovers
+--------------------------------
+
+The ECO stage used to report pins left within its margin without failing.
+It now ends with an error, and writes no ``5_3_eco`` database, while any
+pin in either mode is left within the margin. On the routed top of
+top_route_12 at four threads it gave exactly the database it gave before
+(the same DEF checksum), with no pin left. With ``route_slew_margin`` raised
+to 30% on a copy of the settings, 433 pins qualified, sizing and buffering
+brought all but 44 a mode under 70% of their limits, and the stage
+stopped::
+
+    eco: func, 44 pins left within the margin
+    eco: shift, 44 pins left within the margin
+    eco: FAIL, 88 pins left within the margin
+
+That run also cost 91 ps of setup slack at SS in the functional mode
+(+14.3 to -76.8 ps), which the per-mode timing after the final stage would
+have failed on its own. The stage still judges slews at the slow corner
+alone.

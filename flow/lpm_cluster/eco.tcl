@@ -333,4 +333,12 @@ foreach pin $hold_pins {
         [endpoint_slack $pin max]]
 }
 
+# A pin left within the margin fails the stage, because sign-off has read
+# such pins above the limit that the flow's extraction kept them under.
+set left_total [expr {[llength $left_after(func)] + [llength $left_after(shift)]}]
+if {$left_total > 0} {
+    puts "eco: FAIL, $left_total pins left within the margin"
+    exit 1
+}
+
 write_stage 5_3_eco
