@@ -67,3 +67,4 @@ tile_signoff_9,2026-12-25,e3f9c50,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"SIG
 top_function_1,2026-12-25,fd44e5a,lpm_cluster,function,,,,,,,,"sign-off bench, coverage and mutants only (--only, own output folder): bench 15 of 15, mutants 28 of 30 and 19 of 20 control; the frame-table read-address mutant is now caught by the banks case; survivors lpm_placement.sv:86, lpm_lane.sv:226 and lpm_lane.sv:337"
 tile_signoff_10,2026-12-25,7aa2b02,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"SIGNOFF PASS with the release bars (--release) on the existing layout, own output folder: 29 checks, record 18 of 18 within bounds"
 tile_signoff_11,2026-12-25,95c6124,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"release 1.0, clean clone, --release at six jobs beside the top's build: SIGNOFF PASS, 29 checks, record 18 of 18; mutants 29 of 30 and 18 of 20 control; final DEF checksum as in every earlier build"
+top_signoff_8,2026-12-25,95c6124,lpm_cluster,signoff,3.2,,8.6,,0,13510.4,93816,"release 1.0, clean clone, --release at twelve jobs beside the own checks: SIGNOFF PASS, 30 checks, levels reads tile_signoff_11, record 19 of 19; every main figure equal to top_signoff_7; layout of top_route_12 (same DEF checksum); make signoff exit 0 after 18,619 s"

@@ -408,3 +408,36 @@ top layout (``--only levels``, its own output folder) and passed::
 
 That is no whole run: the top's verdict stays the FAIL of top_signoff_7
 until a whole run on the current commit gives its own.
+
+Eighth run, release 1.0
+-----------------------
+
+The eighth whole run (run top_signoff_8, commit 95c6124) is the top's run
+in release 1.0: a clean clone with an empty build folder, ``make signoff``,
+the release bars (``--release``), twelve jobs, with the project's own
+checks beside it and the tile's release run (tile_signoff_11) passed
+before it. The layout is that of run top_route_12 (the same DEF checksum).
+It ran from 12:43 to 17:06 (15,735 s)::
+
+    PASS  routing      6 of 6 items passed, 15735 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lpm_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================== ================ ================
+Figure                           top_signoff_7    top_signoff_8
+=============================== ================ ================
+setup at SS                      +3.2 ps          +3.2 ps
+hold at FF, at SS                +8.6, +20.6 ps   +8.6, +20.6 ps
+worst slew at SS                 285.0 ps         285.0 ps
+IR drop VDD, VSS                 1.22%, 1.58%     1.22%, 1.58%
+power at the workload            402.35 mW        402.35 mW
+mutants, all and control         27/30, 19/20     27/30, 19/20
+levels                           FAIL             PASS
+verdict                          SIGNOFF FAIL     SIGNOFF PASS
+=============================== ================ ================
+
+The levels check, the only miss of the seventh run, now reads the tile's
+release run. Every main figure lies within the bounds of the record that
+the seventh run wrote.
