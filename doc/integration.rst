@@ -14,7 +14,9 @@ Views
 ``make handoff`` builds the views of both levels from their final
 databases, one folder a level: ``build/handoff/lpm_tile/`` and
 ``build/handoff/lpm_cluster/``. None of them is kept in the repository.
-Each file is named after its level.
+Each file is named after its level. Release 1.0 (commit 95c6124) builds
+them from the layouts signed off in its runs tile_signoff_11 and
+top_signoff_8, and its view check passed at both levels.
 
 =============================== ===========================================================
 File                             Contents
@@ -200,8 +202,8 @@ tile          straps on M5 and M6                  VDD and VSS on M6
 
 The chip feeds the block through an area array of 16 um bumps on the M9
 straps, 43.2 um apart on each rail, with the VSS array offset by half a
-pitch both ways. The block draws 402.35 mW at the workload at TT (run top_signoff_7), each
-tile counted at the 41.56 mW of its own run. The block's IR analysis
+pitch both ways. The block draws 402.35 mW at the workload at TT (run top_signoff_8 of
+release 1.0), each tile counted at the 41.56 mW of its own run. The block's IR analysis
 takes each bump to feed every
 strap of its net under its pad, at five points along the strap; these
 feed points are the sign-off configuration's power sources, written from
@@ -219,8 +221,8 @@ from its Liberty view, and the block has 64 memories.
 =========== ================= ======================================================
 Level        Budget            Worst static drop
 =========== ================= ======================================================
-tile         1.0%              0.54% VDD, 0.59% VSS (run tile_signoff_8)
-cluster      2.0%              1.22% VDD, 1.58% VSS (run top_signoff_7)
+tile         1.0%              0.54% VDD, 0.59% VSS (run tile_signoff_11)
+cluster      2.0%              1.22% VDD, 1.58% VSS (run top_signoff_8)
 =========== ================= ======================================================
 
 Outline and pins

@@ -242,7 +242,7 @@ and room, and reaches a later lane only while that lane's queue is full. It
 therefore counts against the first open lane's half a lookup a clock, and
 with split tables balanced over the lanes such keys take more than their
 share. The testbench run ``schedule``, with one word in ten naming a table
-that no lane admits, measures 1,678 results per 1,000 clocks in run tile_signoff_6 (2,000
+that no lane admits, measures 1,678 results per 1,000 clocks in run top_signoff_8 (2,000
 without those words), above the floor.
 
 The testbench's sustained run (``workload``) keeps both key words valid with
@@ -260,8 +260,8 @@ lookups per 1,000 clocks / (500 x lanes)          at least 1.0
 level cycles                                      at most 8
 ================================================ ==========
 
-The testbench runs of the top's sign-off run top_signoff_7 measured, beside
-the architecture's figures:
+The testbench runs of the top's sign-off run top_signoff_8 (release 1.0)
+measured, beside the architecture's figures:
 
 =============================================== ========================= ===========================
 Figure                                           Architecture              Measured
