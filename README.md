@@ -19,68 +19,74 @@ run with its commit, and the run records in `runs/` hold the report lines.
 
 | Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | **SIGNOFF PASS** (tile_signoff_9, commit e3f9c50) | **not signed off**: SIGNOFF FAIL on levels alone, which read the tile's failing report of the time; the other 28 checks pass (top_signoff_7, commit 49d8ddd), and levels alone passes once the tile's run passed |
-| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_9); shift +1,944.2 ps (flow, one corner a session) | +3.2 ps (top_signoff_7); shift +1,765.6 ps |
-| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_9) | +8.6 ps at FF, +20.6 ps at SS (top_signoff_7) |
-| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met (slack and clocks checks pass, top_signoff_7) |
-| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_9) | 1.22% VDD, 1.58% VSS (top_signoff_7) |
-| Power at the workload | (figure) | 41.6 mW (tile_signoff_9) | 402.3 mW (top_signoff_7) |
-| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_9) | 457,810 um2 (goal met, top_signoff_7) |
-| SLVT share | <= 25% of cells | 0.00% (`make slvt-share`, top_route_12) | 12.73% (11,939 of 93,816 cells, top_route_12) |
-| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_9) | pass (top_signoff_7) |
-| Flat timing across the hierarchy | >= 0 | | +13.9 ps setup at SS, +6.6 ps hold at FF; shift +839.7 ps setup (`make flat-timing`, top_route_12) |
-| One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, top_signoff_7) | |
-| Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, top_signoff_7) | |
-| Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_signoff_7) | |
-| Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 85 files, hand-off views and the top's merged GDS included (`make check-withdrawn`, top_route_12) | |
-| Mutants caught | 26 of 30, 14 of 20 control | pass (tile_signoff_9) | 27 of 30, 19 of 20 (top_signoff_7) |
-| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,269 synthesized, 93,816 placed (top_signoff_7, top_route_12) |
+| Sign-off verdict | SIGNOFF PASS at both levels | **SIGNOFF PASS** (tile_signoff_11, release 1.0) | **SIGNOFF PASS** (top_signoff_8, release 1.0) |
+| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_11); shift +1,944.2 ps (flow, one corner a session) | +3.2 ps (top_signoff_8); shift +1,765.6 ps |
+| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_11) | +8.6 ps at FF, +20.6 ps at SS (top_signoff_8) |
+| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met (slack and clocks checks pass, top_signoff_8) |
+| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_11) | 1.22% VDD, 1.58% VSS (top_signoff_8) |
+| Power at the workload | (figure) | 41.6 mW (tile_signoff_11) | 402.3 mW (top_signoff_8) |
+| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_11) | 457,810 um2 (goal met, top_signoff_8) |
+| SLVT share | <= 25% of cells | 0.00% (0 of 16,774 cells, release 1.0) | 12.73% (11,939 of 93,816 cells, release 1.0) |
+| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_11) | pass (top_signoff_8) |
+| Flat timing across the hierarchy | >= 0 | | +13.9 ps setup at SS, +6.6 ps hold at FF; shift +839.7 ps setup (release 1.0) |
+| One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, top_signoff_8) | |
+| Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, top_signoff_8) | |
+| Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_signoff_8) | |
+| Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 85 files, hand-off views and the top's merged GDS included (`make check-withdrawn` in the release clone) | |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile_signoff_11) | 27 of 30, 19 of 20 (top_signoff_8); 28 of 30 on the later banks vectors (top_function_1, commit fd44e5a) |
+| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,269 synthesized, 93,816 placed (top_signoff_8) |
 
-The tile's figures come from its ninth whole run, tile_signoff_9, at
-commit e3f9c50, on the layout signed off since tile_signoff_5. The top's
-figures come from its seventh whole run, top_signoff_7, at commit 49d8ddd on
-the layout of run top_route_12, and from the project's own checks on the same
-layout (the record *Own sign-off checks*). `runs/signoff.csv` holds the
-figures that top_signoff_7 and tile_signoff_9 recorded. The commits after
-49d8ddd change the flow's reports, the records and CI, not the layouts:
-CI rebuilt both levels from a clean clone at f7cf012 and its flow
-figures equal those of top_route_12 to the tenth of a picosecond.
-The RTL is frozen at commit 12a55bf, with two later changes: the tiles'
-scan chains joined in the top's RTL, and the registered `key_ready` and
-`result_valid` that removed the reset's feed-through (the record *RTL
-freeze*).
+The figures come from release 1.0, commit 95c6124: one `make signoff`
+from a clean clone with an empty build folder, in which the tile's whole
+sign-off (run tile_signoff_11), the top's (run top_signoff_8) and the
+project's own checks ran (the record *Release 1.0*). Both layouts came out
+with the checksums of their earlier builds, the top's being that of run
+top_route_12, and every main figure of both sign-off runs lies within the
+sign-off command's bounds of `runs/signoff.csv`, which runs tile_signoff_9
+and top_signoff_7 recorded on the same layouts. The RTL is frozen at
+commit 12a55bf, with two later changes: the tiles' scan chains joined in
+the top's RTL, and the registered `key_ready` and `result_valid` that
+removed the reset's feed-through (the record *RTL freeze*).
+
+## Release 1.0
+
+Release 1.0 is commit 95c6124. Both levels, `lpm_tile` and `lpm_cluster`,
+are signed off: `make signoff` gave SIGNOFF PASS at each level with the
+sign-off command's release bars, and every own check passed. Nothing stands
+in `signoff/pending`. The commits after it add a testbench case, run
+records, the README and a failing exit to the top's ECO stage, and leave
+both layouts as they were.
 
 ## Open items
 
-- The top is not signed off. Its seventh whole run (top_signoff_7, commit
-  49d8ddd, layout of run top_route_12) ended SIGNOFF FAIL on one check,
-  levels, because the tile's own report at that time was tile_signoff_8's
-  FAIL (a testbench fault in the gate-level runs, fixed in commit 16bfa76).
-  Its other 28 checks pass, routing (6 of 6), IR drop (1.22% VDD, 1.58%
-  VSS), electrical, slack (36 of 36), DRC and LVS among them. After the
-  tile's ninth run passed, levels alone passed on the same layout. A whole
-  run of the top on the current commit has to give the verdict; it takes
-  about 4 hours 40 minutes at twelve jobs.
-- Release 1.0 (`make signoff` in one call from a clean clone, with the
-  sign-off command's release bars) has not been made.
-- `make ci` passed through `.ci/run` from a clean clone with an empty
+- CI (`make ci` through `.ci/run`) passed from a clean clone with an empty
   HOME at commit 984cc54 in 54.5 minutes (3,267 s) alone on the build
-  machine, with the function checks beside the flow and both levels' GDS
-  now built for the withdrawn-shape check; the top's detailed route and
-  ECO stage took 27 of them. That is still above the specification's 30
-  minutes.
+  machine; the top's flow takes 38 minutes of that (24 in its detailed
+  route, 4 in the ECO stage, in the release build). That is above the
+  specification's aim of 30 minutes.
 - A key of a table that no lane admits joins the first lane with a
   non-zero mask and room, not the least loaded one. With one word in ten
   naming such a table on split tables, the bench's `schedule` run reads
-  1,678 results per 1,000 clocks (top_signoff_7): above the 844 floor,
+  1,678 results per 1,000 clocks (top_signoff_8): above the 844 floor,
   below L/2.
 - A word offered in the cycle in which `rst_n` first falls is not taken by
   the edge registers, and the hub's reset would drop it anyway, so no
   bench check can tell the two apart at the ports. A mutant that removes
   `rst_n` from the take would survive the testbench.
-- The ECO stage reports pins left within its margin and slacks that got
-  worse, but does not fail on them; it checks slews at the slow corner
-  only (sign-off's TT and FF slews were lower on every run so far).
+- Surviving mutants. At the top, `lpm_placement.sv:86` (the placement
+  limit held at two keys in a cycle that stages a response) moves result
+  cycles but no value or order, and the bench's cases never offer two
+  eligible lanes in such a cycle; no check at the ports catches it without
+  a cycle-exact reference. `lpm_lane.sv:226` (`update_pointer` stuck at 1)
+  and `lpm_lane.sv:337` (`~reset` stuck at 0 ahead of `to_next`), and at
+  the tile `lpm_lane.sv:225` and `r2_context[111]` stuck at 1, change a
+  tile's `ctx_out` but no port of the cluster; the tile has no bench of
+  its own at its ports. The records *Top sign-off* and *Tile sign-off*
+  give the reasons.
+- The ECO stage judges slews at the slow corner only (sign-off's TT and FF
+  slews were lower on every run so far). Since commit fc67a3b it fails
+  while a pin is left within its margin; release 1.0 only reported such
+  pins, and had none.
 
 ## Using it
 
