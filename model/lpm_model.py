@@ -446,7 +446,9 @@ def write_results(image, layout, result_values):
 
 # frame table
 
-INTAKE_BITS = sum(8 << (4 * d) for d in range(TILES))
+# bit 3 of a destination's field marks the tile that takes new keys
+INTAKE_FLAG = 8
+INTAKE_BITS = sum(INTAKE_FLAG << (4 * d) for d in range(TILES))
 
 
 def ring_entry(order):
@@ -457,7 +459,7 @@ def ring_entry(order):
         destination = order[(k + 1) % TILES]
         fieldbits = source
         if destination == order[0]:
-            fieldbits |= 8
+            fieldbits |= INTAKE_FLAG
         entry |= fieldbits << (4 * destination)
     return entry
 
@@ -481,7 +483,7 @@ def entry_sources(entry):
 
 
 def entry_intake(entry):
-    return [d for d in range(TILES) if entry >> (4 * d + 3) & 1]
+    return [d for d in range(TILES) if entry >> (4 * d) & INTAKE_FLAG]
 
 
 def check_entry(entry, continuing=tuple(range(TILES)), where="entry"):
