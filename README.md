@@ -12,6 +12,8 @@ shape is withdrawn.
 
 ![Routed top: the L outline with the hub band, four tiles in the bottom row and four in the northwest quarter](runs/lpm_cluster_routed.png)
 
+The picture is the routed top of run top_route_12, the layout released in 1.0.
+
 ## Targets and results
 
 Figures come from the runs named in each cell; `runs/runs.csv` lists every
@@ -60,8 +62,9 @@ both layouts as they were.
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an empty
-  HOME at commit 984cc54 in 54.5 minutes (3,267 s) alone on the build
-  machine; the top's flow takes 38 minutes of that (24 in its detailed
+  HOME at commit dd744fc in 51.4 minutes (3,083 s) alone on the build
+  machine, with the new banks vectors and the ECO stage's failing exit
+  (no pin left, the same flow figures as top_route_12); the top's flow takes 38 minutes of that (24 in its detailed
   route, 4 in the ECO stage, in the release build). That is above the
   specification's aim of 30 minutes.
 - A key of a table that no lane admits joins the first lane with a
