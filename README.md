@@ -64,8 +64,9 @@ both layouts as they were.
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an empty
   HOME at commit dd744fc in 51.4 minutes (3,083 s) alone on the build
   machine, with the new banks vectors and the ECO stage's failing exit
-  (no pin left, the same flow figures as top_route_12); the top's flow takes 38 minutes of that (24 in its detailed
-  route, 4 in the ECO stage, in the release build). That is above the
+  (no pin left, the same flow figures as top_route_12). The top's flow
+  takes 38 minutes of that (24 in its detailed route, 4 in the ECO stage,
+  in the release build). That is above the
   specification's aim of 30 minutes.
 - A key of a table that no lane admits joins the first lane with a
   non-zero mask and room, not the least loaded one. With one word in ten
