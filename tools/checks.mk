@@ -8,6 +8,8 @@ CHECK_RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(RTL))
 
 EQUIV_TILE_NETLIST ?=
 EQUIV_TOP_NETLIST ?=
+EQUIV_TOP_DIR ?= $(BUILD)/$(TOP)
+EQUIV_TOP_RTL ?= $(CHECK_RTL)
 EQUIV_BUDGET := 1800
 
 equiv-tile: $(KIT_DIR)/memories.txt
@@ -18,9 +20,9 @@ equiv-tile: $(KIT_DIR)/memories.txt
 
 equiv-top: $(KIT_DIR)/memories.txt
 	SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) $(PYTHON) tools/equiv.py --level $(TOP) \
-	  --level-dir $(BUILD)/$(TOP) --netlist "$(EQUIV_TOP_NETLIST)" --work $(CHECKS_DIR)/equiv/$(TOP) \
+	  --level-dir $(EQUIV_TOP_DIR) --netlist "$(EQUIV_TOP_NETLIST)" --work $(CHECKS_DIR)/equiv/$(TOP) \
 	  --sdc constraints/$(TOP).func.sdc --kit $(KIT_DIR) --vt "LVT RVT SLVT" --blackbox $(TILE) \
-	  --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET) --rtl $(CHECK_RTL)
+	  --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET) --rtl $(EQUIV_TOP_RTL)
 
 # four-state runs of the testbench from reset, and from random start states
 
