@@ -6,7 +6,9 @@ who had no part in the plan. They worked concrete cases through ordinary
 operation, limits and mode changes, and the timing, area, routing and power
 budgets, and reported only faults that they could show with a failing case.
 Findings R1 to R13 came from that review, and C1 to C3 are later cases
-against the fixed plan. Each fix is part of the Specification and the
+against the fixed plan. N1 to N3 came from the same kind of review of the
+lane rule of release 1.1, by a reader who got only the requirements and the
+changed sections of the Specification and the Interface document. Each fix is part of the Specification and the
 Interface document. The last column names the testbench runs, model tests
 and run records that cover each fix.
 
@@ -146,3 +148,42 @@ and run records that cover each fix.
        schedule of case ``reset_ports`` as the last phase (a word offered as
        ``rst_n`` falls, offers from E1, a long reset and a reset that drops a
        lookup in flight); ``model/test_model.py``, class ``ResetPorts``
+   * - N1
+     - The changed text called the lane that a word joins invisible at the
+       ports. Two words of a table that lanes 0 and 1 admit, offered to an
+       idle cluster, both join lane 0 under the release 1.0 rule and split
+       over lanes 0 and 1 under release 1.1, so the second result can leave
+       first. A testbench that must accept any lane could not tell the
+       rules apart, and release 1.0 met every stated figure.
+     - serious
+     - The text says that the lane shows in result timing and that results
+       of one table leave in no fixed order between its lanes. A sustained
+       case with every table in two lanes measures the rule, and its goal
+       is one that release 1.0 misses.
+     - testbench run ``schedule``, second phase (eight tables, each in two
+       lanes, both words valid every cycle), ``FIGURE
+       shared_lookups_per_kclk`` with the ECO's goal of 1,900: 1,740 on
+       release 1.0's RTL and 1,998 on release 1.1's; the testbench's
+       result order check for words that only a set of lanes may take
+   * - N2
+     - Room was not defined against the count, which still holds a key
+       placed in the last cycle. Judged on the count, a word that a queue
+       with a free entry could take waits a cycle, and ``key_ready`` shows
+       the difference.
+     - moderate
+     - The Interface document defines the count and room (count below 8
+       for one word, below 7 for two) once for both releases. Room is the
+       same as in release 1.0.
+     - the throughput model's self-tests of room and order
+       (``model.test_throughput``), and the testbench runs ``workload``,
+       ``all_tables`` and ``one_lane`` at their release 1.0 figures
+   * - N3
+     - A mask rewrite while keys of the table are queued in the lane that
+       it closes was left open in the changed section, and release 1.1
+       spreads a table's keys over its lanes, so this is ordinary use.
+     - serious
+     - No change to the design: a mask write already waits until the
+       lane's queue is empty and no context is in flight, and words behind
+       the packet see the new mask. The changed section now says so.
+     - testbench runs ``config`` and ``stalls`` (mask and frame rewrites
+       with lookups held behind a mask write and queued ahead of one)

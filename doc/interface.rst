@@ -314,11 +314,43 @@ entry must send each continuing context to exactly one destination. Bit t
 of a mask lets the lane take lookups of table t. A lane whose mask is 0
 forwards no valid context.
 
-Keys are queued by lane. A lookup word joins the queue of the first lane,
-in lane order, whose mask admits its table and whose queue has room. A word
-whose table no lane admits joins the first lane with a non-zero mask and
-room, and is placed like a lookup. When every mask is 0 it is answered
-through the response queue instead. A destination that may take a key
+Keys are queued by lane. Words are taken from the port into an intake
+buffer in order, and the two oldest words in the buffer may join queues in
+each cycle. The older word chooses first. The younger word joins only in
+the same cycle as the older one, and only where it fits after the older
+word's choice; otherwise it waits and is the older word of a later cycle.
+
+The count of a queue in cycle t is the number of words that joined it
+before cycle t, less the keys that the lane placed before cycle t - 1. A
+queue has room for one word while its count is below 8, the queue depth,
+and for two while it is below 7. Which queue a word joins depends on the
+release, since release 1.1 changes the rule by an ECO and the release 1.0
+RTL keeps the old one.
+
+Release 1.0. A lookup word joins the queue of the first lane, in lane
+order, whose mask admits its table and whose queue has room. A word whose
+table no lane admits joins the first lane with a non-zero mask and room.
+
+Release 1.1. A lookup word joins, among the lanes whose mask admits its
+table and whose queue has room, the lane whose queue had the lowest count
+in the previous cycle. Ties go to the lowest-numbered lane. A word whose
+table no lane admits does the same among the lanes with a non-zero mask.
+The counts are compared a cycle ahead and registered, so the order of the
+lanes in cycle t comes from the counts of cycle t - 1, while room comes
+from those of cycle t. When two words join in one cycle, the younger word
+joins a lane other than the older word's if one fits, chosen by the same
+order, and the older word's lane only otherwise.
+
+In both releases a word whose table no lane admits is placed like a lookup,
+and when every mask is 0 a lookup word is answered through the response
+queue instead. A mask write waits until the lane's queue is empty (see
+`Configuration packets`_), so no word waits in a queue whose mask has
+changed, and words behind the packet see the new mask. The lane that a word
+joins shows at the ports only in the timing of its result: where two lanes
+admit a table, its results leave in the order of each lane as
+`Result stream`_ gives it, and in no fixed order between the two lanes.
+
+A destination that may take a key
 takes the head of its lane's queue when the context selected for it is
 empty or retiring. Where one entry lets several destinations of a lane take
 a key, the lowest-numbered one that can takes it. A lane places at most one

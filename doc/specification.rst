@@ -222,12 +222,24 @@ each lane in the set. Two uses meet it:
 With the tables split, the balance must hold over short windows of a few
 cycles, because a lane places half a key a clock and its queue absorbs only
 a short excess. The sustained workload is balanced this way. Random traffic
-over split tables falls below L/2 when one lane's share runs ahead; the
-testbench does not measure that case, so no figure is given for it.
+over split tables falls below L/2 when one lane's share runs ahead, and the
+testbench does not measure that case.
 
 A table admitted by one lane alone gets that lane's half a lookup a clock.
 A table that must carry line rate is therefore admitted by at least two
-lanes.
+lanes. How well such a table spreads depends on the lane rule of the
+Interface document, section Frame table and masks. Release 1.0 sends a word
+to the first lane in order that admits it and has room, so the lower lane
+takes a shared table's keys until its queue fills, and the higher lane
+takes them only then. Release 1.1 sends each word to the admitting lane
+whose queue held the fewest words a cycle earlier, so the queues of the
+lanes that share tables stay level and none runs dry while another is full.
+The counts are compared a cycle ahead and registered because the join's own
+path has no time for an eight-bit comparison of four lanes: compared in the
+join's cycle, the first layout of the change missed setup by 1,047 ps before
+repair (run top_eco_1). The reference model's throughput model gave the same
+figures within 2 per 1,000 clocks for the registered counts as for the
+current ones.
 
 The pipe needs 1.19 G lookups/s, which at 1.41 GHz is the floor in the
 goal table below. Any L from 2 up covers it on traffic that meets the
@@ -236,14 +248,16 @@ condition, and the cluster must not fall below it on such traffic.
 Throughput figures cover lookup traffic alone. Configuration operations
 stall the stream as listed in section Configuration. A lookup of a table
 that no lane admits is placed like a lookup and holds one ring position for
-one lookup time and no response entry (review case C2). It is not spread
-over the lanes: it joins the first lane in lane order with a non-zero mask
-and room, and reaches a later lane only while that lane's queue is full. It
-therefore counts against the first open lane's half a lookup a clock, and
-with split tables balanced over the lanes such keys take more than their
-share. The testbench run ``schedule``, with one word in ten naming a table
-that no lane admits, measures 1,678 results per 1,000 clocks in run top_signoff_8 (2,000
-without those words), above the floor.
+one lookup time and no response entry (review case C2). In release 1.0 it
+joins the first lane in lane order with a non-zero mask and room, and
+reaches a later lane only while that lane's queue is full. It therefore
+counts against the first open lane's half a lookup a clock, and with split
+tables balanced over the lanes such keys take more than their share: the
+testbench run ``schedule``, with one word in ten naming a table that no lane
+admits, measures 1,678 results per 1,000 clocks in run top_signoff_8 (2,000
+without those words), above the floor. In release 1.1 such a key joins the
+open lane whose queue holds the fewest words, so it is spread like a lookup
+of a table that every open lane admits.
 
 The testbench's sustained run (``workload``) keeps both key words valid with
 traffic balanced over the lanes and prints ``FIGURE lanes``, ``FIGURE
