@@ -146,7 +146,7 @@ picture:
 # project checks
 
 check-withdrawn: $(KIT_DIR)/memories.txt
-	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR) $(wildcard $(addprefix $(BUILD)/,$(LEVELS)) $(TILE_HANDOFF) $(TOP_HANDOFF))
+	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR) $(wildcard $(addprefix $(BUILD)/,$(LEVELS)) $(FINAL_TOP_DIR) $(TILE_HANDOFF) $(TOP_HANDOFF))
 
 check-floorplan: $(TILE_DIR)/3_place.odb
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(OPENROAD) -exit -no_splash -threads 4 scripts/check_floorplan.tcl
@@ -156,6 +156,7 @@ clean:
 
 # top-level flow
 -include flow/$(TOP)/cluster.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 include ci.mk
