@@ -150,6 +150,7 @@ class Netlist:
         self.instances = {}
         self.driver = {}
         self.loads = {}
+        self.levels = {}
 
     def bits(self, name, index=None):
         if index is not None:
@@ -366,12 +367,14 @@ def simulate(netlist, cells, width, seed, held):
         master, bits = netlist.instances[name]
         cell = cells[master]
         pins = {p: values[bits[p]] for p in cell.inputs if p in bits}
+        level = 1 + max((netlist.levels.get(bits[p], 0) for p in cell.inputs if p in bits), default=0)
         for pin, function in cell.outputs.items():
             if pin not in bits:
                 continue
             key = (master, pin)
             if key not in compiled:
                 compiled[key] = compile_function(function, cell.inputs)
+            netlist.levels[bits[pin]] = level
             settle(bits[pin], eval(compiled[key], {"M": full}, {"v": pins}) & full)
         order.append(name)
     return values, order
@@ -481,7 +484,7 @@ def cone_nets(netlist, cells, nets):
 
 
 def find_substitutions(old, new, cells, old_values, old_order, new_values, old_ends, new_ends, changed, full,
-                       candidates):
+                       candidates, banned=()):
     """Database nets to feed from new nets, chosen greedily by the mismatching bits that each removes."""
     old.position = {name: i for i, name in enumerate(old_order)}
     for cell in cells.values():
@@ -515,7 +518,7 @@ def find_substitutions(old, new, cells, old_values, old_order, new_values, old_e
             continue
         distances = sorted(((word ^ value).bit_count(), new_net) for new_net, value in new_words)
         for distance, new_net in distances[:candidates]:
-            if distance < full.bit_count() // 4:
+            if distance < full.bit_count() // 4 and net not in banned:
                 pairs.append((net, new_net))
     gates_of = {}
     ends_of = {}
@@ -557,10 +560,14 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file or glob")
     parser.add_argument("--hold", action="append", default=[], help="input port held at a value, NAME=0 or NAME=1")
     parser.add_argument("--ignore", action="append", default=[], help="endpoint left out, a regular expression")
-    parser.add_argument("--width", type=int, default=4096, help="random patterns")
+    parser.add_argument("--width", type=int, default=16384, help="random patterns of each set")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--prefix", default="eco_function")
     parser.add_argument("--candidates", type=int, default=4, help="new nets tried for each database net")
+    parser.add_argument("--no-rectify", dest="rectify", action="store_false",
+                        help="copy the cones of every changed register instead of rectifying nets")
+    parser.add_argument("--deeper", type=int, default=3,
+                        help="levels of logic by which a reused database net may be deeper than the new netlist's")
     parser.add_argument("--tcl", required=True, help="database edits")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -609,109 +616,164 @@ def main():
     for instance, flop in added_flops.items():
         if flop["root"] not in roots:
             raise Failure(f"new register {instance}: no register of the database is clocked from {flop['root']}")
-    changed = sorted(key for key in new_ends if key in old_ends and new_values[new_ends[key]] != old_values[old_ends[key]])
+    checks = []
+    for check_seed in (f"{args.seed}:check:1", f"{args.seed}:check:2"):
+        checks.append((simulate(old, cells, args.width, check_seed, held)[0],
+                       simulate(new, cells, args.width, check_seed, held)[0]))
+    changed = sorted(key for key in new_ends if key in old_ends and any(
+        values_new[new_ends[key]] != values_old[old_ends[key]]
+        for values_old, values_new in [(old_values, new_values)] + checks))
 
-    # Rectification points: a database net that, fed from a net of the new
-    # netlist, makes the changed register inputs behind it right. The released
-    # gates behind such a net are kept, so only the logic ahead of it is new.
-    substituted = find_substitutions(old, new, cells, old_values, old_order, new_values, old_ends, new_ends,
-                                     changed, full, args.candidates)
-    values = dict(old_values)
-    downstream = set()
-    done = {}
-    for net, new_net in substituted.items():
-        values.update(resimulate(old, cells, values, old_order_gates(old, cells, old_order, net), net,
-                                 new_values[new_net], full, done))
-        done[net] = new_net
-        downstream |= set(fanout_nets(old, cells, old_order, net))
-    still = sorted(key for key in new_ends if key in old_ends and values[old_ends[key]] != new_values[new_ends[key]])
+    # The patch is built on one set of random patterns and checked on two
+    # fresh ones. A database net that fails the check, as a rectified net ahead
+    # of a failing register or as a reused net, is barred, and the patch is
+    # built again; the registers behind it then get their cones copied.
+    def build(banned_rectified, banned_nets, copied):
+        # Rectification points: a database net that, fed from a net of the new
+        # netlist, makes the changed register inputs behind it right. The released
+        # gates behind such a net are kept, so only the logic ahead of it is new.
+        substituted = {}
+        if args.rectify:
+            substituted = find_substitutions(old, new, cells, old_values, old_order, new_values, old_ends, new_ends,
+                                             changed, full, args.candidates, banned_rectified)
+        values = dict(old_values)
+        downstream = set()
+        done = {}
+        for net, new_net in substituted.items():
+            values.update(resimulate(old, cells, values, old_order_gates(old, cells, old_order, net), net,
+                                     new_values[new_net], full, done))
+            done[net] = new_net
+            downstream |= set(fanout_nets(old, cells, old_order, net))
+        still = sorted(key for key in new_ends if key in old_ends and (
+            values[old_ends[key]] != new_values[new_ends[key]] or key in copied))
 
-    # database nets by word, shallowest first; constant words are never matched,
-    # and nor is a net whose word the substitutions changed
-    by_word = {}
-    for net, value in values.items():
-        if net.startswith("const") or value in (0, full) or net in downstream or net in substituted:
-            continue
-        if net not in old.driver and old.ports.get(net) != "input":
-            continue
-        by_word.setdefault(value, net)
+        # database nets by word, shallowest first; constant words are never matched,
+        # and nor is a net whose word the substitutions changed
+        by_word = {}
+        for net, value in values.items():
+            if net.startswith("const") or value in (0, full) or net in downstream or net in substituted \
+                    or net in banned_nets:
+                continue
+            if net not in old.driver and old.ports.get(net) != "input":
+                continue
+            if value not in by_word or old.levels.get(net, 0) < old.levels.get(by_word[value], 0):
+                by_word[value] = net
 
-    # cut points of the new netlist are found in the database by name
-    def database_cut(net):
-        name = cut_name(new, cells, net)
-        if name.startswith("port:"):
-            return name[5:]
-        if name.startswith("undriven:"):
-            raise Failure(f"new netlist: {net} has no driver")
-        instance, pin = name.rsplit("/", 1)
-        if instance in added_flops:
-            return None
-        if instance not in old.instances:
-            raise Failure(f"new netlist: {instance} drives {net} but is not in the database")
-        net_name = old.instances[instance][1].get(pin)
-        if net_name is None:
-            raise Failure(f"database: {instance} has no net on {pin}")
-        return net_name
+        # cut points of the new netlist are found in the database by name
+        def database_cut(net):
+            name = cut_name(new, cells, net)
+            if name.startswith("port:"):
+                return name[5:]
+            if name.startswith("undriven:"):
+                raise Failure(f"new netlist: {net} has no driver")
+            instance, pin = name.rsplit("/", 1)
+            if instance in added_flops:
+                return None
+            if instance not in old.instances:
+                raise Failure(f"new netlist: {instance} drives {net} but is not in the database")
+            net_name = old.instances[instance][1].get(pin)
+            if net_name is None:
+                raise Failure(f"database: {instance} has no net on {pin}")
+            return net_name
 
-    made = {}
-    gates = []
-    reused = set()
+        made = {}
+        gates = []
+        reused = set()
+        pairs_reused = []
 
-    def need(net):
-        """Database net or new net that carries the new netlist's net."""
-        if net in made:
-            return made[net]
-        if net.startswith("const"):
-            made[net] = net
-            return net
-        value = new_values[net]
-        if cut_name(new, cells, net) is not None:
-            found = database_cut(net)
-            if found is None:
-                instance = new.driver[net][0]
-                result = ("new", added_flops[instance]["net"])
+        def need(net):
+            """Database net or new net that carries the new netlist's net."""
+            if net in made:
+                return made[net]
+            if net.startswith("const"):
+                made[net] = net
+                return net
+            value = new_values[net]
+            if cut_name(new, cells, net) is not None:
+                found = database_cut(net)
+                if found is None:
+                    instance = new.driver[net][0]
+                    result = ("new", added_flops[instance]["net"])
+                    made[net] = result
+                    return result
+                result = ("old", found)
+            elif value in by_word and old.levels.get(by_word[value], 0) <= new.levels.get(net, 0) + args.deeper:
+                result = ("old", by_word[value])
+            else:
+                instance, pin = new.driver[net]
+                master, bits = new.instances[instance]
+                cell = cells[master]
+                if len([p for p in cell.outputs if p in bits]) != 1:
+                    raise Failure(f"new netlist: {instance} ({master}) has several outputs")
+                index = len(gates)
+                result = ("new", f"{args.prefix}_net_{index}")
                 made[net] = result
+                connections = {}
+                gates.append([f"{args.prefix}_{index}", master, connections, instance])
+                for input_pin in cell.inputs:
+                    if input_pin in bits:
+                        connections[input_pin] = need(bits[input_pin])
+                connections[pin] = result
                 return result
-            result = ("old", found)
-        elif value in by_word:
-            result = ("old", by_word[value])
-        else:
-            instance, pin = new.driver[net]
-            master, bits = new.instances[instance]
-            cell = cells[master]
-            if len([p for p in cell.outputs if p in bits]) != 1:
-                raise Failure(f"new netlist: {instance} ({master}) has several outputs")
-            index = len(gates)
-            result = ("new", f"{args.prefix}_net_{index}")
+            if result[0] == "old":
+                reused.add(result[1])
+                if cut_name(new, cells, net) is None:
+                    pairs_reused.append((result[1], net))
             made[net] = result
-            connections = {}
-            gates.append([f"{args.prefix}_{index}", master, connections, instance])
-            for input_pin in cell.inputs:
-                if input_pin in bits:
-                    connections[input_pin] = need(bits[input_pin])
-            connections[pin] = result
             return result
-        if result[0] == "old":
-            reused.add(result[1])
-        made[net] = result
-        return result
 
-    for instance, flop in added_flops.items():
-        flop["data"] = need(new_ends[f"{instance}/D"])
+        for instance, flop in added_flops.items():
+            flop["data"] = need(new_ends[f"{instance}/D"])
 
-    moved = []
-    for net, new_net in substituted.items():
-        target = need(new_net)
-        for instance, pin in old.loads.get(net, []):
-            moved.append((instance, pin, net, target))
+        moved = []
+        for net, new_net in substituted.items():
+            target = need(new_net)
+            for instance, pin in old.loads.get(net, []):
+                moved.append((instance, pin, net, target))
 
-    rewired = []
-    for key in still:
-        target = need(new_ends[key])
-        if key.startswith("port:"):
-            raise Failure(f"output port {key[5:]} changed; ports are driven by the database's own cells")
-        instance, pin = key.rsplit("/", 1)
-        rewired.append((instance, pin, old_ends[key], target))
+        rewired = []
+        for key in still:
+            target = need(new_ends[key])
+            if key.startswith("port:"):
+                raise Failure(f"output port {key[5:]} changed; ports are driven by the database's own cells")
+            instance, pin = key.rsplit("/", 1)
+            rewired.append((instance, pin, old_ends[key], target))
+
+
+        return substituted, still, made, gates, reused, moved, rewired, pairs_reused
+
+    banned_rectified = set()
+    banned_nets = set()
+    copied = set()
+    for attempt in range(8):
+        substituted, still, made, gates, reused, moved, rewired, pairs_reused = build(banned_rectified, banned_nets,
+                                                                                     copied)
+        failures = 0
+        for check_old, check_new in checks:
+            patched = dict(check_old)
+            done = {}
+            for net, new_net in substituted.items():
+                patched.update(resimulate(old, cells, patched, old_order_gates(old, cells, old_order, net), net,
+                                          check_new[new_net], full, done))
+                done[net] = new_net
+            for database_net, new_net in pairs_reused:
+                if patched[database_net] != check_new[new_net]:
+                    banned_nets.add(database_net)
+                    failures += 1
+            kept = set(key for key in new_ends if key in old_ends) - set(still)
+            for key in kept:
+                if patched[old_ends[key]] != check_new[new_ends[key]]:
+                    failures += 1
+                    copied.add(key)
+                    for net, new_net in substituted.items():
+                        if old_ends[key] in fanout_nets(old, cells, old_order, net) or old_ends[key] == net:
+                            banned_rectified.add(net)
+        print(f"eco_patch: build {attempt + 1}, {failures} failures on the check patterns "
+              f"({len(substituted)} rectified nets, {len(still)} registers with copied cones)", flush=True)
+        if failures == 0:
+            break
+    else:
+        raise Failure("the patch still fails on the check patterns after eight builds")
 
     # cells of the database left without loads, from the rewired nets back
     loads = {net: list(users) for net, users in old.loads.items()}

@@ -121,13 +121,14 @@ proc legalize_new {} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $::placed $name]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        set status [$inst getPlacementStatus]
+        if {$status ni {LOCKED FIRM COVER}} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [list $inst $status]
         }
     }
     detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
     check_placement
 }
 
@@ -197,37 +198,28 @@ set_false_path -to [all_outputs]
 # are held, so that their placement, sizes and wires stay frozen.
 set held_cells [dict keys $placed]
 set held_nets [dict keys $net_members]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+proc repair_new {round} {
+    foreach inst [$::block getInsts] {
+        dict set ::placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set ::net_members [$net getName] [net_pins $net]
+    }
+    set_dont_touch [get_cells -quiet $::held_cells]
+    set_dont_touch [get_nets -quiet $::held_nets]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::route_setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $::route_hold_margin
+    unset_dont_touch [get_cells -quiet $::held_cells]
+    unset_dont_touch [get_nets -quiet $::held_nets]
+    legalize_new
+    route_changed $round
+    extract_routed
+    puts [format "function eco: round $round, setup slow %s hold slow %s setup fast %s hold fast %s" {*}[worst_slacks]]
+    report_new_paths $round
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set net_members [$net getName] [net_pins $net]
-}
-set_dont_touch [get_cells $held_cells]
-set_dont_touch [get_nets -quiet $held_nets]
-global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $route_hold_margin
-unset_dont_touch [get_cells $held_cells]
-unset_dont_touch [get_nets -quiet $held_nets]
-legalize_new
-route_changed 2
-
-set antennas [check_antennas]
-if {[string is integer -strict $antennas] && $antennas > 0} {
-    repair_antennas
-    detailed_route -output_drc $build_dir/5_4_function.drc.rpt
-    check_antennas
-}
-
-filler_placement $fill_cells
-global_connect
-check_placement
-
-extract_routed
-puts [format "function eco: round 2, setup slow %s hold slow %s setup fast %s hold fast %s" {*}[worst_slacks]]
-report_new_paths 2
+repair_new 2
 
 # What repair left is mended by threshold alone: cells on the failing paths
 # through the new cells take the SLVT flavour of their master, which has the
@@ -264,6 +256,19 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "function eco: $swapped cells on failing paths swapped to SLVT"
 puts [format "function eco: after the swaps, setup slow %s hold slow %s setup fast %s hold fast %s" {*}[worst_slacks]]
-report_new_paths 3
+
+# a last repair on the swapped paths, then antennas and fill
+repair_new 3
+
+set antennas [check_antennas]
+if {[string is integer -strict $antennas] && $antennas > 0} {
+    repair_antennas
+    detailed_route -output_drc $build_dir/5_4_function.drc.rpt
+    check_antennas
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
 
 write_stage 5_4_function
