@@ -104,3 +104,15 @@ eco-frozen: $(ECO_DIR)/patch.tcl
 
 check-eco-frozen: $(ECO_DIR)/patch.tcl
 	$(PYTHON) scripts/eco_frozen.py --check $(ECO_DIR)/patch.rpt signoff/$(TOP)_eco.toml
+
+# release 1.0's RTL under the patched testbench and vectors, for the figures
+# that the ECO is judged against
+.PHONY: eco-bench-1.0
+
+eco-bench-1.0: $(ECO_SRC)/stamp
+	mkdir -p $(ECO_CHECKS_DIR)
+	sed 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/bench.f > $(ECO_CHECKS_DIR)/bench_patched.f
+	SIMULATOR=$(SIMULATOR) $(PYTHON) tools/bench_runs.py --out $(ECO_CHECKS_DIR)/bench_1.0 --rtl-dir rtl \
+	  --bench-list $(ECO_CHECKS_DIR)/bench_patched.f --test "+test=schedule +cases=$(ECO_SRC)/tests/cases" \
+	  --threads $(CHECK_THREADS)
+	grep -h '^FIGURE' $(ECO_CHECKS_DIR)/bench_1.0/*.log
