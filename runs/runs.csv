@@ -68,3 +68,12 @@ top_function_1,2026-12-25,fd44e5a,lpm_cluster,function,,,,,,,,"sign-off bench, c
 tile_signoff_10,2026-12-25,7aa2b02,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"SIGNOFF PASS with the release bars (--release) on the existing layout, own output folder: 29 checks, record 18 of 18 within bounds"
 tile_signoff_11,2026-12-25,95c6124,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"release 1.0, clean clone, --release at six jobs beside the top's build: SIGNOFF PASS, 29 checks, record 18 of 18; mutants 29 of 30 and 18 of 20 control; final DEF checksum as in every earlier build"
 top_signoff_8,2026-12-25,95c6124,lpm_cluster,signoff,3.2,,8.6,,0,13510.4,93816,"release 1.0, clean clone, --release at twelve jobs beside the own checks: SIGNOFF PASS, 30 checks, levels reads tile_signoff_11, record 19 of 19; every main figure equal to top_signoff_7; layout of top_route_12 (same DEF checksum); make signoff exit 0 after 18,619 s"
+top_eco_1,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-1047.3,,,,,,,"release 1.1 lane rule with queue counts compared in the join's cycle; cones of 68 changed registers copied (534 cells, 110 removed); stopped after the first route: 22 levels from push_first to room_two"
+top_eco_2,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-228.2,-16473.0,20.5,,,,,"counts compared a cycle ahead (6 registers), cones copied (404 cells, 163 removed); per-mode timing of the final stage; equivalence not proved (order registers without names in the proof's reference)"
+top_eco_3,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-381.1,,,,,,,"nets rectified (14) in place of copied cones, 255 cells; repair stalled on a port path that the two-corner session misjudged"
+top_eco_4,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-377.9,,,,,,,"second word's lane formed beside the first word's choice (RTL); 233 cells and 6 registers; same stall as top_eco_3"
+top_eco_5,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-217.9,,,,,,,"ports left out of the session's repair, 232 cells on failing paths swapped to SLVT; not equivalent: 44 registers differ on a fresh random seed"
+top_eco_6,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-78.0,,,,,,,"released nets reused only if at most three levels deeper; not equivalent (same patch method as top_eco_5)"
+top_eco_7,2026-12-26,cfbab6d,lpm_cluster,function_eco,-109.5,-6798.4,3.8,,0,13546.8,94159,"patch checked on two fresh sets of 16,384 patterns: 17 rectified nets, 250 cells and 6 registers, 37 removed; routed netlist proved equal to the patched RTL; per-mode timing: new paths met within 19 ps in session, but occupied[0] to the crossbar 109.5 ps short from the new loads on the released net"
+top_eco_function_1,2026-12-26,d29a182,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only lock,design,bench,coverage,mutants,goals on the patched copy: bench 15 of 15, coverage 100% lines, mutants 28 of 30 and 18 of 20 control; schedule 1,997, shared 1,998, workload 2,000, latency 135; goals 9 of 10 (die area not measured in a function run)"
+top_eco_logic_1,2026-12-26,cfbab6d,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_7's final DEF: size, structure, equiv, crossings, rtl and frozen (7 of 7) pass; cells added 380, removed 37, resized 212, moved 0, nets rerouted 3,695"

@@ -1,0 +1,150 @@
+Top functional ECO (release 1.1)
+================================
+
+Release 1.1 changes the lane that a key word joins (Interface document,
+section Frame table and masks) by a functional ECO on release 1.0's routed
+top (commit 95c6124, final DEF sha256 242fe1cc). The frozen RTL, model,
+testbench and layout scripts stay as they are; the changes are the patches
+in ``eco/``, which ``flow/eco.mk`` applies to a copy under
+``build/eco/src``. The tile is not touched.
+
+The flow of the ECO is: synthesis of the patched RTL as for the released top;
+``scripts/eco_patch.py``, which finds the logic that the new netlist adds to
+the released one; ``flow/lpm_cluster/function_eco.tcl``, which edits,
+places, repairs and routes it on the released database; then the final
+stage, the per-mode timing and the GDS as for the released top.
+
+Model figures before the RTL
+----------------------------
+
+The throughput model of the reference model (``model/lpm_throughput.py`` in
+the model patch) gives the testbench's release 1.0 figures exactly
+(workload 2,000, all_tables 1,999, one_lane 500, schedule 1,678 results per
+1,000 clocks). Random traffic over eight tables, each admitted by two lanes,
+both key words valid every cycle, 8,000 lookups:
+
+=================================== ======== ============ ===============
+Case                                 Rule A   Rule B       Rule B,
+                                     (1.0)    (current     registered
+                                              counts)      (release 1.1)
+=================================== ======== ============ ===============
+schedule                             1,678    1,999        1,997
+random, seeds 1, 2, 3                1,712,   1,999,       1,999,
+                                     1,757,   1,999,       1,998,
+                                     1,741    1,998        1,998
+workload, all_tables, one_lane       2,000,   2,000,       2,000,
+                                     1,999,   2,000,       2,000,
+                                     500      500          500
+=================================== ======== ============ ===============
+
+Under rule A the intake is shared and in order, so a word whose lanes are
+full stops the words behind it: in ``schedule`` every unadmitted word goes to
+lane 0, whose queue is full in 21% of the cycles. Rule B keeps the queues
+level. A variant in which word 1 avoids word 0's lane instead of counting
+it gave the same figures within 1 per 1,000 clocks.
+
+Attempts
+--------
+
+=========== ============================================ ========= ========= =========== ======================
+Run          Patch                                         Cells     Removed   Setup SS,   Outcome
+                                                           added               new paths
+=========== ============================================ ========= ========= =========== ======================
+top_eco_1    counts compared in the join's cycle; cones     534       110       -1,047.3    stopped after the
+             of the 68 changed registers copied                                 (placed)    first route
+top_eco_2    counts compared a cycle ahead (6 registers);   404 + 6   163       -228.2      not proved: order
+             cones copied                                                                   registers unnamed
+top_eco_3    nets rectified instead of cones copied         255 + 6   28        -381        repair stalled on a
+                                                                                            port path
+top_eco_4    second word formed beside the first's choice   233 + 6   18        -377.9      as top_eco_3
+top_eco_5    ports left out of the session's repair;        233 + 6   18        -217.9      not equivalent
+             SLVT swaps on failing paths
+top_eco_6    a released net reused only if at most three    251 + 6   25        -78.0       not equivalent
+             levels deeper than the new one
+top_eco_7    patch checked on two fresh pattern sets        250 + 6   37        see below   proved equal to the
+             (16,384 patterns each); a third repair                                         patched RTL
+=========== ============================================ ========= ========= =========== ======================
+
+top_eco_1. Comparing four 8-bit queue counts in the join's own cycle put
+22 levels between ``push_first`` and ``room_two`` (1,047 ps short before
+repair). The counts are now compared a cycle ahead from the queues' loads and
+held in one register per pair of lanes, and word 1 avoids word 0's lane when
+another fits; the model gives the same figures (table above).
+
+top_eco_2. Copying the cones of the changed registers also copied the
+intake's next-state logic behind the pop count, in small new cells far from
+the intake (228 ps short after repair). The proof failed because the
+reference synthesis of the proof left the order registers, written in a loop
+over an unpacked array, without names (6 registers without partner); the
+RTL now names one register per pair (``g_pair[k].lower_first``).
+
+top_eco_3 and 4. The patch rectifies nets: a released net that, fed from a
+net of the new netlist, makes every register input behind it right, so that
+the released gates behind it stay. The two-corner session's port budgets
+mixed the corners and showed ``result_data`` 394 ps short of setup and
+``rst_n`` 436 ps short of hold on untouched paths, and the repair stalled on
+them; the per-mode timing (one corner a session) had those paths met.
+
+top_eco_5 and 6. With ports left out of the session's repair and cells on
+the failing paths swapped to SLVT in place, top_eco_6 came to 78 ps short.
+The proof then failed, and a fresh random seed showed why: 44 registers
+differed from the new netlist. The rectification had been chosen on 4,096
+patterns on which a wrong net can look right, since the rule change shows
+only under rare combinations of masks, room and counts (1 to 139 differing
+bits in 4,096). The patch is now chosen on 16,384 patterns and checked on
+two fresh sets of 16,384; a net that fails the check is barred and the
+registers behind it get their cones copied.
+
+top_eco_7 and top_eco_8
+-----------------------
+
+The patch of top_eco_7 passed the check in its first build: 138 changed
+register inputs, 17 rectified nets, 250 new cells and 6 new registers, 37
+released cells removed, 73 released nets reused. The routed netlist of the
+ECO stage is proved equal to the patched RTL by the own equivalence check::
+
+    EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+    PASS: lpm_cluster: .../5_4_function.v equals the RTL (45 s)
+
+and the sign-off command's logic group passed on its final DEF (run
+top_eco_logic_1): size, structure, equiv, crossings, rtl, and frozen 7 of
+7, with cells_added 380, cells_removed 37, cells_resized 212 (the SLVT
+swaps), cells_moved 0 and nets_rerouted 3,695. The six order registers
+take the clock leaf of the nearest released register of the free clock.
+
+Its per-mode timing read 109.5 ps short at SS, on a path that the ECO did
+not change::
+
+    Startpoint: u_hub.g_lane[3].u_queue.occupied[0]$_DFF_P_
+    Endpoint: u_hub.g_lane[3].u_crossbar.place_to[0][2]$_DFF_P_
+      58.96  774.55 ^ rebuffer10113/Y (BUFx3_ASAP7_75t_SL)
+            -109.47   slack (VIOLATED)
+
+The new order logic reads the queues' occupancy from across the hub, and
+its load slowed the released buffer of ``occupied[0]``. The repair held
+released nets as well as cells, so it could not take the new loads off.
+top_eco_8 lets repair buffer released nets while released cells keep
+their places and sizes. Same patch, the stage's own session (both
+corners, ports left out):
+
+========================== =========== =========== =========== ===========
+Step                        top_eco_7   top_eco_7   top_eco_8   top_eco_8
+                            setup SS    hold FF     setup SS    hold FF
+========================== =========== =========== =========== ===========
+placed and routed           -575.5                  -575.5
+repaired (round 2)          -140.9      8.7         -2.3        8.7
+SLVT swaps                  214 cells               9 cells
+after the swaps             -109.5      3.8         +6.3        8.7
+========================== =========== =========== =========== ===========
+
+The flow's per-mode timing of the final stage, one corner a session:
+
+=============== =========== =========== ===========
+Figure           release     top_eco_7   top_eco_8
+                 1.0
+=============== =========== =========== ===========
+setup SS, func   +14.3       -109.5      +6.3
+hold SS, func    +20.5       +14.5       +20.5
+setup FF, func   +163.8      +163.4      +163.8
+hold FF, func    +8.7        +3.8        +8.7
+=============== =========== =========== ===========

@@ -30,6 +30,7 @@ run with its commit, and the run records in `runs/` hold the report lines.
 | Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_11) | 457,810 um2 (goal met, top_signoff_8) |
 | SLVT share | <= 25% of cells | 0.00% (0 of 16,774 cells, release 1.0) | 12.73% (11,939 of 93,816 cells, release 1.0) |
 | DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_11) | pass (top_signoff_8) |
+| Antennas | checked by the sign-off command | not applicable: "the kit has no antenna rules" (tile_signoff_11) | not applicable, same reason (top_signoff_8) |
 | Flat timing across the hierarchy | >= 0 | | +13.9 ps setup at SS, +6.6 ps hold at FF; shift +839.7 ps setup (release 1.0) |
 | One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, top_signoff_8) | |
 | Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, top_signoff_8) | |
@@ -59,6 +60,38 @@ in `signoff/pending`. The commits after it add a testbench case, run
 records, the README and a failing exit to the top's ECO stage, and leave
 both layouts as they were.
 
+## Release 1.1, in progress
+
+Release 1.1 changes the lane that a key word joins: the admitting lane
+whose queue held the fewest words a cycle earlier, in place of the first
+in lane order (Interface document, section Frame table and masks). It is
+a functional ECO on release 1.0's routed top, and is not yet signed off.
+
+- The frozen RTL, model, testbench and layout scripts stay as they are, so
+  `make` still rebuilds release 1.0, whose top sign-off is `make
+  signoff-top-1.0`. The changes are the patches in `eco/`, which
+  `flow/eco.mk` applies to a copy under `build/eco/src`. The ECO
+  (`flow/lpm_cluster/function_eco.tcl`) synthesizes the patched RTL, finds
+  the logic that the released netlist lacks by random simulation
+  (`scripts/eco_patch.py`), and places, repairs and routes it on the
+  released database with every released cell kept where it was.
+- Function, on the patched copy (run top_eco_function_1, commit d29a182):
+  the bench's `schedule` run reads 1,997 results per 1,000 clocks and its
+  new second phase, eight tables each in two lanes, 1,998; release 1.0's
+  RTL under the same testbench reads 1,678 and 1,740 (`make
+  eco-bench-1.0`). `workload` 2,000, `all_tables` 2,000, `one_lane` 500,
+  idle latency 135 cycles, level 8 cycles, as in release 1.0. Mutants 28
+  of 30 and 18 of 20 control, lines 100%.
+- Layout (run top_eco_8): 250 new cells and 6 new registers, 37 released
+  cells removed; the flow's per-mode timing reads +6.3 ps setup at SS and
+  +8.7 ps hold at FF. The routed netlist of run top_eco_7, the same patch,
+  is proved equal to the patched RTL, and the sign-off command's logic
+  checks passed on it (run top_eco_logic_1: equivalence, RTL, structure,
+  crossings, and [frozen] with 0 released cells moved).
+- Open before release 1.1: the sign-off command's timing, layout and
+  deck checks of the ECO top, then one `make signoff` from a clean clone.
+  The record *Top functional ECO* gives the attempts and figures.
+
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an empty
@@ -68,11 +101,12 @@ both layouts as they were.
   takes 38 minutes of that (24 in its detailed route, 4 in the ECO stage,
   in the release build). That is above the
   specification's aim of 30 minutes.
-- A key of a table that no lane admits joins the first lane with a
-  non-zero mask and room, not the least loaded one. With one word in ten
-  naming such a table on split tables, the bench's `schedule` run reads
-  1,678 results per 1,000 clocks (top_signoff_8): above the 844 floor,
-  below L/2.
+- In release 1.0 a key of a table that no lane admits joins the first
+  lane with a non-zero mask and room, not the least loaded one. With one
+  word in ten naming such a table on split tables, the bench's `schedule`
+  run reads 1,678 results per 1,000 clocks (top_signoff_8): above the 844
+  floor, below L/2. Release 1.1 changes this (1,997 on its RTL), and is
+  not yet signed off.
 - A word offered in the cycle in which `rst_n` first falls is not taken by
   the edge registers, and the hub's reset would drop it anyway, so no
   bench check can tell the two apart at the ports. A mutant that removes
