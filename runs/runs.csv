@@ -77,3 +77,4 @@ top_eco_6,2026-12-26,3fb7898+wip,lpm_cluster,function_eco,-78.0,,,,,,,"released 
 top_eco_7,2026-12-26,cfbab6d,lpm_cluster,function_eco,-109.5,-6798.4,3.8,,0,13546.8,94159,"patch checked on two fresh sets of 16,384 patterns: 17 rectified nets, 250 cells and 6 registers, 37 removed; routed netlist proved equal to the patched RTL; per-mode timing: new paths met within 19 ps in session, but occupied[0] to the crossbar 109.5 ps short from the new loads on the released net"
 top_eco_function_1,2026-12-26,d29a182,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only lock,design,bench,coverage,mutants,goals on the patched copy: bench 15 of 15, coverage 100% lines, mutants 28 of 30 and 18 of 20 control; schedule 1,997, shared 1,998, workload 2,000, latency 135; goals 9 of 10 (die area not measured in a function run)"
 top_eco_logic_1,2026-12-26,cfbab6d,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_7's final DEF: size, structure, equiv, crossings, rtl and frozen (7 of 7) pass; cells added 380, removed 37, resized 212, moved 0, nets rerouted 3,695"
+top_eco_8,2026-12-26,4ae5aba,lpm_cluster,function_eco,6.3,0.0,8.7,,0,13573.1,94461,"patch of top_eco_7; repair may buffer released nets (released cells held); 9 cells swapped to SLVT; per-mode timing func SS +6.3 / hold FF +8.7, shift SS +1,739.7; router violations 0, unrouted 0; flat timing func SS +6.5 setup, +10.2 hold"
