@@ -32,6 +32,7 @@ set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
 }
+set released $placed
 set net_members {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -117,6 +118,17 @@ foreach name $eco_function_cells {
 # Only new cells move. The released cells are locked for the legalization
 # and given their own status back after it.
 proc legalize_new {} {
+    # Repair can shift a released neighbour of a buffer that it inserts (one
+    # cell by a site in run top_eco_8): every released cell goes back first.
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::released $name]} continue
+        set location [lindex [dict get $::released $name] 1]
+        if {[$inst getLocation] ne $location} {
+            puts "function eco: [$inst getName] set back from [$inst getLocation] to $location"
+            $inst setLocation {*}$location
+        }
+    }
     set locked {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
