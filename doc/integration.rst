@@ -18,6 +18,17 @@ Each file is named after its level. Release 1.0 (commit 95c6124) builds
 them from the layouts signed off in its runs tile_signoff_11 and
 top_signoff_8, and its view check passed at both levels.
 
+Release 1.1 changes the cluster by a functional ECO and leaves the tile as
+it is. ``make signoff`` builds the cluster's views of release 1.1 into
+``build/handoff_eco/lpm_cluster/`` from the ECO's database, and the tile's
+views as for release 1.0. For the integrator the cluster's netlist, SPEF,
+timing models and GDS change. Its LEF does not: the ports, pin shapes, pin
+order and outline are held by the ECO's [frozen] check (run
+top_eco_logic_1), and no released cell or macro moves, so the abstract is
+the same: the LEF built from the ECO's database of run top_eco_9 is byte for
+byte release 1.0's, as are the tile's views, and the view check passed on
+both levels. The constraints are release 1.0's.
+
 =============================== ===========================================================
 File                             Contents
 =============================== ===========================================================
