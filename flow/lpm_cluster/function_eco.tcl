@@ -89,6 +89,9 @@ for {set round 0} {$round < 2} {incr round} {
 }
 # A new register takes the clock leaf of the nearest released register that
 # has the same clock root, so that the tree stays as it was built.
+# It then joins that register's scan chain just ahead of it, as the scan
+# flip-flop that the released registers use.
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 dict for {name references} $eco_function_registers {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
@@ -97,6 +100,8 @@ dict for {name references} $eco_function_registers {
     foreach reference $references {
         set other [$block findInst $reference]
         if {$other eq "NULL"} continue
+        set si [$other findITerm SI]
+        if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "NULL" || $distance < $best_distance} {
@@ -106,6 +111,21 @@ dict for {name references} $eco_function_registers {
     }
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
     puts "function eco: $name clocked from the leaf of [$best getName], [expr {$best_distance / 1000.0}] um away"
+
+    set nets {}
+    foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    set next_si [$best findITerm SI]
+    set chain_net [$next_si getNet]
+    $next_si disconnect
+    [$inst findITerm SI] connect $chain_net
+    $next_si connect [dict get $nets QN]
+    puts "function eco: $name stitched into the scan chain ahead of [$best getName]"
 }
 
 foreach name $eco_function_cells {
