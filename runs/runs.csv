@@ -78,3 +78,7 @@ top_eco_7,2026-12-26,cfbab6d,lpm_cluster,function_eco,-109.5,-6798.4,3.8,,0,1354
 top_eco_function_1,2026-12-26,d29a182,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only lock,design,bench,coverage,mutants,goals on the patched copy: bench 15 of 15, coverage 100% lines, mutants 28 of 30 and 18 of 20 control; schedule 1,997, shared 1,998, workload 2,000, latency 135; goals 9 of 10 (die area not measured in a function run)"
 top_eco_logic_1,2026-12-26,cfbab6d,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_7's final DEF: size, structure, equiv, crossings, rtl and frozen (7 of 7) pass; cells added 380, removed 37, resized 212, moved 0, nets rerouted 3,695"
 top_eco_8,2026-12-26,4ae5aba,lpm_cluster,function_eco,6.3,0.0,8.7,,0,13573.1,94461,"patch of top_eco_7; repair may buffer released nets (released cells held); 9 cells swapped to SLVT; per-mode timing func SS +6.3 / hold FF +8.7, shift SS +1,739.7; router violations 0, unrouted 0; flat timing func SS +6.5 setup, +10.2 hold"
+top_eco_logic_2,2026-12-26,4ae5aba,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic,gatesim on top_eco_8: size, structure, equiv, crossings, rtl, gatesim 24 of 24 pass; frozen 6 of 7, placement: _091825_ moved by one site"
+top_eco_9,2026-12-26,b31414e,lpm_cluster,function_eco,4.8,0.0,8.7,,0,,,"released cells set back before each legalization; DEF e03076cf, rebuilt the same by make; own checks and views on top_eco_8/9 pass except the top's floorplan and scan check (6 flip-flops without scan)"
+top_eco_logic_3,2026-12-26,b31414e,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_9: size, structure, equiv, crossings, rtl, frozen 7 of 7 pass; cells added 684, removed 37, resized 9, moved 0, nets rerouted 4,683"
+top_eco_10,2026-12-26,de21bcc,lpm_cluster,function_eco,4.0,0.0,8.7,,0,,,"new registers stitched into scan chain 5 as SDFH; DEF f1089e26; floorplan and scan check 0 failures, scan shift 8 chains, equivalence with the patched RTL pass"

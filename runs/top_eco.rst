@@ -61,9 +61,20 @@ top_eco_5    ports left out of the session's repair;        233 + 6   18        
              SLVT swaps on failing paths
 top_eco_6    a released net reused only if at most three    251 + 6   25        -78.0       not equivalent
              levels deeper than the new one
-top_eco_7    patch checked on two fresh pattern sets        250 + 6   37        see below   proved equal to the
+top_eco_7    patch checked on two fresh pattern sets        250 + 6   37        -109.5      proved equal to the
              (16,384 patterns each); a third repair                                         patched RTL
+top_eco_8    repair may buffer released nets                250 + 6   37        +6.3        one released cell
+                                                                                            moved by a site
+top_eco_9    released cells set back before each           250 + 6   37        +4.8        six registers outside
+             legalization                                                                   the scan chains
+top_eco_10   new registers stitched into the scan chains    250 + 6   37        +4.0        the layout of
+                                                                                            release 1.1
 =========== ============================================ ========= ========= =========== ======================
+
+The setup figures of top_eco_1 to top_eco_6 come from the stage's own
+session (both corners, paths through the new cells); those of top_eco_7 to
+top_eco_10 from the flow's per-mode timing of the final stage, one corner a
+session.
 
 top_eco_1. Comparing four 8-bit queue counts in the join's own cycle put
 22 levels between ``push_first`` and ``room_two`` (1,047 ps short before
@@ -148,3 +159,59 @@ hold SS, func    +20.5       +14.5       +20.5
 setup FF, func   +163.8      +163.4      +163.8
 hold FF, func    +8.7        +3.8        +8.7
 =============== =========== =========== ===========
+
+top_eco_8 to top_eco_10
+-----------------------
+
+The sign-off command's logic group on top_eco_8 (run top_eco_logic_2)
+passed size, structure, equiv, crossings, rtl and the gate simulation (24
+of 24), and failed [frozen] placement on one released cell::
+
+    fail placement: 1 changes: _091825_ (was 411.264 187.38 R0, is 411.21 187.38 R0)
+
+Repair had shifted the neighbour of a buffer that it inserted. From
+top_eco_9 on, every released cell is set back to its released place before
+each legalization, and the log names it::
+
+    function eco: _091825_ set back from 411210 187380 to 411264 187380
+
+top_eco_9 then passed [frozen] 7 of 7 (run top_eco_logic_3: cells_added
+684, cells_removed 37, cells_resized 9, cells_moved 0, nets_rerouted
+4,683). The own checks ran on top_eco_8 and the views on top_eco_9 (``make
+signoff-beside``): flat timing at both corners in both modes passed (func
+SS +6.5 ps setup and +10.2 ps hold, func FF +165.7 and +7.2, shift SS
++836.2, shift FF +1,735.8 and +7.2), SLVT 13.07% of the top's cells, the
+withdrawn shape in none of 83 files, scan shift through the tile's 4 and
+the top's 8 chains, equivalence of both levels' routed netlists with the
+patched RTL, and the view check at both levels. The cluster's LEF and the
+tile's views equal release 1.0's byte for byte. The floorplan and scan
+check of the top failed::
+
+    FAIL: 6 flip-flops without scan
+    check_floorplan_top: 1 failures
+
+The order registers were plain flip-flops. ``make`` rebuilt top_eco_9 from
+the committed script during that run, and its DEF had the checksum of the
+first build (e03076cf).
+
+top_eco_10 creates each new register as a scan flip-flop and stitches it
+into the chain of the released register whose clock leaf it takes, just
+ahead of it; all six went into chain 5 (6,213 flip-flops, the others 6,206
+and 6,207). On it (final DEF sha256 f1089e26):
+
+================================ ===================================================
+Check                             top_eco_10
+================================ ===================================================
+per-mode timing, func            setup SS +4.0 ps, hold SS +20.5, setup FF +163.6,
+                                 hold FF +8.7 (release 1.0: +14.3, +20.5, +163.8,
+                                 +8.7)
+router violations, unrouted      0, 0
+floorplan and scan check         ``check_floorplan_top: 0 failures``
+scan shift                       ``SCAN PASS 8 chains``
+equivalence with patched RTL     ``PASS: lpm_cluster: .../6_final.v equals the RTL``
+================================ ===================================================
+
+Not yet run on the ECO top: the sign-off command's timing, layout and deck
+groups, and the whole sign-off with the release bars. A timing run on
+top_eco_8 (run top_eco_timing_1) had not finished when this record was
+written.

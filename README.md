@@ -82,15 +82,22 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   eco-bench-1.0`). `workload` 2,000, `all_tables` 2,000, `one_lane` 500,
   idle latency 135 cycles, level 8 cycles, as in release 1.0. Mutants 28
   of 30 and 18 of 20 control, lines 100%.
-- Layout (run top_eco_8): 250 new cells and 6 new registers, 37 released
-  cells removed; the flow's per-mode timing reads +6.3 ps setup at SS and
-  +8.7 ps hold at FF. The routed netlist of run top_eco_7, the same patch,
-  is proved equal to the patched RTL, and the sign-off command's logic
-  checks passed on it (run top_eco_logic_1: equivalence, RTL, structure,
-  crossings, and [frozen] with 0 released cells moved).
-- Open before release 1.1: the sign-off command's timing, layout and
-  deck checks of the ECO top, then one `make signoff` from a clean clone.
-  The record *Top functional ECO* gives the attempts and figures.
+- Layout (run top_eco_10, commit de21bcc): 250 new cells and 6 new
+  registers, stitched into scan chain 5, and 37 released cells removed;
+  no released cell moved. The flow's per-mode timing reads +4.0 ps setup at
+  SS and +8.7 ps hold at FF (release 1.0: +14.3 and +8.7), with no router
+  violation. Its routed netlist is proved equal to the patched RTL, the
+  floorplan and scan check passes and the scan shift passes through all
+  eight chains. On the same patch one step earlier (run top_eco_9), the
+  sign-off command's logic group passed, [frozen] included (run
+  top_eco_logic_3), and so did flat timing, the SLVT share (13.07%), the
+  withdrawn-shape check and the view check; the cluster's LEF is release
+  1.0's byte for byte.
+- Open before release 1.1: the sign-off command's timing, layout and deck
+  checks of the ECO top, then one `make signoff` from a clean clone (the
+  release run, which now signs off the ECO top). The record *Top
+  functional ECO* gives the attempts and figures. CI now also runs the
+  ECO's function checks and has not been run from a clean clone with them.
 
 ## Open items
 
