@@ -293,6 +293,30 @@ idle lookup latency                              135 cycles                135 c
                                                  rises
 =============================================== ========================= ===========================
 
+Release 1.1 is judged on the same runs with the ECO's testbench, whose
+``schedule`` run has a second phase: eight tables, each admitted by two
+lanes, both key words valid every cycle. Its sign-off configuration sets
+goals of at least 1,950 for ``schedule`` and 1,900 for that phase, and
+holds the other figures at release 1.0's. Measured on the patched RTL (run
+top_eco_function_1) and, with the same testbench, on release 1.0's RTL:
+
+=============================================== ============= ============= =============
+Figure                                           Goal (1.1)    Release 1.0   Release 1.1
+                                                               RTL           RTL
+=============================================== ============= ============= =============
+``schedule``, one word in ten unadmitted          at least      1,678         1,997
+                                                  1,950
+``schedule``, second phase (tables in two lanes)  at least      1,740         1,998
+                                                  1,900
+``workload``                                      at least      2,000         2,000
+                                                  2,000
+``all_tables``                                    at least      1,999         2,000
+                                                  1,999
+``one_lane``                                      at least 500  500           500
+idle lookup latency, cycles                       at most 135   135           135
+level cycles                                      at most 8     8             8
+=============================================== ============= ============= =============
+
 Node capacity
 ~~~~~~~~~~~~~
 
