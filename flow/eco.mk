@@ -113,6 +113,7 @@ eco-bench-1.0: $(ECO_SRC)/stamp
 	mkdir -p $(ECO_CHECKS_DIR)
 	sed 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/bench.f > $(ECO_CHECKS_DIR)/bench_patched.f
 	SIMULATOR=$(SIMULATOR) $(PYTHON) tools/bench_runs.py --out $(ECO_CHECKS_DIR)/bench_1.0 --rtl-dir rtl \
-	  --bench-list $(ECO_CHECKS_DIR)/bench_patched.f --test "+test=schedule +cases=$(ECO_SRC)/tests/cases" \
+	  --bench-list $(ECO_CHECKS_DIR)/bench_patched.f \
+	  $(foreach test,workload all_tables one_lane schedule,--test "+test=$(test) +cases=$(ECO_SRC)/tests/cases") \
 	  --threads $(CHECK_THREADS)
 	grep -h '^FIGURE' $(ECO_CHECKS_DIR)/bench_1.0/*.log
