@@ -82,3 +82,4 @@ top_eco_logic_2,2026-12-26,4ae5aba,lpm_cluster,signoff,,,,,,,,"ECO configuration
 top_eco_9,2026-12-26,b31414e,lpm_cluster,function_eco,4.8,0.0,8.7,,0,,,"released cells set back before each legalization; DEF e03076cf, rebuilt the same by make; own checks and views on top_eco_8/9 pass except the top's floorplan and scan check (6 flip-flops without scan)"
 top_eco_logic_3,2026-12-26,b31414e,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_9: size, structure, equiv, crossings, rtl, frozen 7 of 7 pass; cells added 684, removed 37, resized 9, moved 0, nets rerouted 4,683"
 top_eco_10,2026-12-26,de21bcc,lpm_cluster,function_eco,4.0,0.0,8.7,,0,,,"new registers stitched into scan chain 5 as SDFH; DEF f1089e26; floorplan and scan check 0 failures, scan shift 8 chains, equivalence with the patched RTL pass"
+top_eco_logic_4,2026-12-26,de21bcc,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_10: size, structure, equiv, crossings, rtl, frozen 7 of 7 pass; cells added 709 (256 patch, the rest repair buffers), removed 37, resized 5, moved 0, nets rerouted 4,651"

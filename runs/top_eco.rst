@@ -209,9 +209,20 @@ router violations, unrouted      0, 0
 floorplan and scan check         ``check_floorplan_top: 0 failures``
 scan shift                       ``SCAN PASS 8 chains``
 equivalence with patched RTL     ``PASS: lpm_cluster: .../6_final.v equals the RTL``
+flat timing, func SS             setup +4.0 ps, hold +9.7 ps
+sign-off logic group             size, structure, equiv, crossings, rtl, frozen 7 of 7
+(run top_eco_logic_4)            pass: cells_added 709, cells_removed 37,
+                                 cells_resized 5, cells_moved 0, nets_rerouted 4,651
 ================================ ===================================================
 
-Not yet run on the ECO top: the sign-off command's timing, layout and deck
-groups, and the whole sign-off with the release bars. A timing run on
+Of the 709 cells added, 256 are the patch (250 cells and the 6 registers)
+and the rest are the repair's buffers, on the new nets and on released nets
+that the new logic loads. The 37 removed cells are release 1.0's logic of
+the old choice that the patch left without loads, each listed under
+``except`` in the [frozen] table with the reason, as are the 6 registers.
+
+Not yet run on top_eco_10: the sign-off command's timing, layout and deck
+groups, the own flat timing at FF and in shift mode, and the whole
+sign-off with the release bars. A timing run on
 top_eco_8 (run top_eco_timing_1) had not finished when this record was
 written.

@@ -88,16 +88,19 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   SS and +8.7 ps hold at FF (release 1.0: +14.3 and +8.7), with no router
   violation. Its routed netlist is proved equal to the patched RTL, the
   floorplan and scan check passes and the scan shift passes through all
-  eight chains. On the same patch one step earlier (run top_eco_9), the
-  sign-off command's logic group passed, [frozen] included (run
-  top_eco_logic_3), and so did flat timing, the SLVT share (13.07%), the
-  withdrawn-shape check and the view check; the cluster's LEF is release
-  1.0's byte for byte.
+  eight chains. The sign-off command's logic group passes on it, [frozen]
+  included (run top_eco_logic_4). On the same patch one step earlier (runs
+  top_eco_8 and top_eco_9) flat timing at both corners in both modes, the
+  SLVT share (13.07%), the withdrawn-shape check and the view check passed;
+  the cluster's LEF is release 1.0's byte for byte.
 - Open before release 1.1: the sign-off command's timing, layout and deck
   checks of the ECO top, then one `make signoff` from a clean clone (the
   release run, which now signs off the ECO top). The record *Top
   functional ECO* gives the attempts and figures. CI now also runs the
   ECO's function checks and has not been run from a clean clone with them.
+- On the patched RTL, a control mutant survives that release 1.0's sample
+  did not hold: `lpm_tile_config.sv:71`, `beat[1]` inverted in the tile's
+  command decoder (run top_eco_function_1). It needs a better test.
 
 ## Open items
 
