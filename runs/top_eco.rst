@@ -226,3 +226,38 @@ groups, the own flat timing at FF and in shift mode, and the whole
 sign-off with the release bars. A timing run on
 top_eco_8 (run top_eco_timing_1) had not finished when this record was
 written.
+
+Sign-off timing on top_eco_8
+----------------------------
+
+The sign-off command's timing group on top_eco_8 (run top_eco_timing_1,
+started before top_eco_9 and top_eco_10) passed slack (36 of 36), corners
+(11 of 11) and electrical (13 of 13), and failed parasitics at every
+corner::
+
+    fail SS: 15 of 98382 loaded nets have no or partial parasitics (unrouted or open?):
+      clknet_leaf_100_clk, clknet_leaf_97_clk, clknet_leaf_99_clk, eco_function_net_0,
+      eco_function_net_129 and 10 more
+
+The 15 nets are the six new registers' outputs, the three clock leaves
+that took them, four patch nets and two repair nets, all of them nets that
+the ECO made or changed. The flow's own extraction of the same stage
+annotated every loaded net (flat timing: ``0 loaded drivers unannotated``),
+and the flow's route reported no open, so the cause is not yet found; the
+sign-off command's routing check, which would show an open, has not run on
+the ECO top. Its slack figures, for what they show with those nets
+unannotated:
+
+=============== ================= =========================================
+Mode, corner     Setup, ps         Hold, ps
+=============== ================= =========================================
+func SS          +3.0 (u_tile6     +20.6
+                 cfg_data[1], as
+                 in release 1.0)
+func FF          +162.4            +8.6
+shift SS         +1,765.0          +20.6
+shift FF         +2,084.9          +8.6
+=============== ================= =========================================
+
+Flat timing of top_eco_10 (own check, the flow's parasitics): func SS
++4.0 / +9.7 ps, func FF +165.5 / +7.1, shift SS +835.5 / +9.7.

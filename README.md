@@ -93,8 +93,14 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   top_eco_8 and top_eco_9) flat timing at both corners in both modes, the
   SLVT share (13.07%), the withdrawn-shape check and the view check passed;
   the cluster's LEF is release 1.0's byte for byte.
-- Open before release 1.1: the sign-off command's timing, layout and deck
-  checks of the ECO top, then one `make signoff` from a clean clone (the
+- The sign-off command's timing group on top_eco_8 (run
+  top_eco_timing_1) met every slack (func SS +3.0 ps setup, FF +8.6 ps
+  hold) but failed its parasitics check: 15 nets that the ECO made or
+  changed, the new registers' outputs and clock leaves among them, had no
+  or partial parasitics in its extraction. The cause is not yet found.
+- Open before release 1.1: that parasitics failure, the sign-off command's
+  timing, layout and deck checks of top_eco_10, then one `make signoff`
+  from a clean clone (the
   release run, which now signs off the ECO top). The record *Top
   functional ECO* gives the attempts and figures. CI now also runs the
   ECO's function checks and has not been run from a clean clone with them.
