@@ -240,12 +240,20 @@ corner::
       eco_function_net_129 and 10 more
 
 The 15 nets are the six new registers' outputs, the three clock leaves
-that took them, four patch nets and two repair nets, all of them nets that
-the ECO made or changed. The flow's own extraction of the same stage
-annotated every loaded net (flat timing: ``0 loaded drivers unannotated``),
-and the flow's route reported no open, so the cause is not yet found; the
-sign-off command's routing check, which would show an open, has not run on
-the ECO top. Its slack figures, for what they show with those nets
+that took them, four patch nets and two repair nets: every one of them
+ends on a new register. The sign-off command's own SPEF holds them with
+their resistances and capacitances. The DEF that it extracts from names the
+released registers with their brackets escaped and the new ones without::
+
+    - u_hub.g_lane\[0\].u_crossbar.forward\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ...
+    - u_hub.u_join.g_ahead[0].g_pair[1].lower_first$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ...
+
+so the pins of the new registers do not match the netlist's names, and the
+nets on them go unannotated. The ECO stage creates the registers under the
+netlist's plain names; it must escape the brackets as the released names
+are. The flow's own extraction annotated every loaded net (flat timing:
+``0 loaded drivers unannotated``). The fix is the next step, with a
+sign-off timing run on the ECO top after it. Its slack figures, for what they show with those nets
 unannotated:
 
 =============== ================= =========================================

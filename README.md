@@ -96,8 +96,10 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
 - The sign-off command's timing group on top_eco_8 (run
   top_eco_timing_1) met every slack (func SS +3.0 ps setup, FF +8.6 ps
   hold) but failed its parasitics check: 15 nets that the ECO made or
-  changed, the new registers' outputs and clock leaves among them, had no
-  or partial parasitics in its extraction. The cause is not yet found.
+  changed, all ending on the six new registers, had no or partial
+  parasitics in its extraction. The ECO stage names those registers with
+  unescaped brackets in the DEF, unlike the released ones, so their pins do
+  not match the netlist; escaping them is the next step.
 - Open before release 1.1: that parasitics failure, the sign-off command's
   timing, layout and deck checks of top_eco_10, then one `make signoff`
   from a clean clone (the
