@@ -112,10 +112,15 @@ dict for {name references} $eco_function_registers {
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
     puts "function eco: $name clocked from the leaf of [$best getName], [expr {$best_distance / 1000.0}] um away"
 
+    # The name takes escaped brackets like the released registers' names;
+    # with plain ones the DEF's pins did not match the netlist, and sign-off's
+    # extraction left the register's nets unannotated (run top_eco_timing_1).
     set nets {}
     foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
     odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block $scan_master $name]
+    set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+    set inst [odb::dbInst_create $block $scan_master $escaped]
+    lset eco_function_cells [lsearch -exact $eco_function_cells $name] $escaped
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
