@@ -269,3 +269,13 @@ shift FF         +2,084.9          +8.6
 
 Flat timing of top_eco_10 (own check, the flow's parasitics): func SS
 +4.0 / +9.7 ps, func FF +165.5 / +7.1, shift SS +835.5 / +9.7.
+
+top_eco_11 escapes the brackets of the new registers' names. Its netlist
+file is byte for byte that of top_eco_10 (sha256 ebd07772), so the
+equivalence proof of top_eco_10 holds for it, and its per-mode timing is
+the same (func SS +4.0 ps setup, FF +8.7 ps hold). Its DEF now reads::
+
+    - u_hub.u_join.g_ahead\[0\].g_pair\[1\].lower_first$_DFF_P_ SDFHx1_ASAP7_75t_SL + PLACED ...
+
+A sign-off run of the parasitics and [frozen] checks on it (run
+top_eco_check_1) had not finished when this record was written.

@@ -82,7 +82,8 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   eco-bench-1.0`). `workload` 2,000, `all_tables` 2,000, `one_lane` 500,
   idle latency 135 cycles, level 8 cycles, as in release 1.0. Mutants 28
   of 30 and 18 of 20 control, lines 100%.
-- Layout (run top_eco_10, commit de21bcc): 250 new cells and 6 new
+- Layout (run top_eco_10, commit de21bcc; top_eco_11 differs only in
+  the new registers' names): 250 new cells and 6 new
   registers, stitched into scan chain 5, and 37 released cells removed;
   no released cell moved. The flow's per-mode timing reads +4.0 ps setup at
   SS and +8.7 ps hold at FF (release 1.0: +14.3 and +8.7), with no router
@@ -99,7 +100,9 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   changed, all ending on the six new registers, had no or partial
   parasitics in its extraction. The ECO stage names those registers with
   unescaped brackets in the DEF, unlike the released ones, so their pins do
-  not match the netlist; escaping them is the next step.
+  not match the netlist. Run top_eco_11 (commit 77c2de9, same
+  netlist file and timing as top_eco_10) escapes them; its sign-off check
+  had not finished at this commit.
 - Open before release 1.1: that parasitics failure, the sign-off command's
   timing, layout and deck checks of top_eco_10, then one `make signoff`
   from a clean clone (the
