@@ -107,16 +107,18 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   timing, layout and deck checks of top_eco_10, then one `make signoff`
   from a clean clone (the
   release run, which now signs off the ECO top). The record *Top
-  functional ECO* gives the attempts and figures. CI now also runs the
-  ECO's function checks and has not been run from a clean clone with them.
+  functional ECO* gives the attempts and figures.
 - On the patched RTL, a control mutant survives that release 1.0's sample
   did not hold: `lpm_tile_config.sv:71`, `beat[1]` inverted in the tile's
   command decoder (run top_eco_function_1). It needs a better test.
 
 ## Open items
 
-- CI (`make ci` through `.ci/run`) passed from a clean clone with an empty
-  HOME at commit dd744fc in 51.4 minutes (3,083 s) alone on the build
+- CI (`make ci` through `.ci/run`), which now also runs the ECO
+  configuration's function checks on the patched copy, passed from a
+  clean clone with an empty HOME at commit 87c090c in 52.4 minutes
+  (3,144 s), beside a sign-off check run on the same machine. Earlier, at
+  commit dd744fc, it took 51.4 minutes (3,083 s) alone on the build
   machine, with the new banks vectors and the ECO stage's failing exit
   (no pin left, the same flow figures as top_route_12). The top's flow
   takes 38 minutes of that (24 in its detailed route, 4 in the ECO stage,
