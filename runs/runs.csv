@@ -85,3 +85,4 @@ top_eco_10,2026-12-26,de21bcc,lpm_cluster,function_eco,4.0,0.0,8.7,,0,,,"new reg
 top_eco_logic_4,2026-12-26,de21bcc,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only logic on top_eco_10: size, structure, equiv, crossings, rtl, frozen 7 of 7 pass; cells added 709 (256 patch, the rest repair buffers), removed 37, resized 5, moved 0, nets rerouted 4,651"
 top_eco_timing_1,2026-12-26,4ae5aba,lpm_cluster,signoff,3.0,,8.6,,,,,"ECO configuration, --only timing on top_eco_8: slack 36 of 36, corners 11 of 11, electrical 13 of 13 pass; parasitics fails at SS, TT and FF: 15 ECO nets (new registers' outputs, their clock leaves, patch and repair nets) without or with partial parasitics"
 top_eco_11,2026-12-26,77c2de9,lpm_cluster,function_eco,4.0,0.0,8.7,,0,,,"top_eco_10 with the new registers' names escaped in the database; netlist file identical to top_eco_10's; sign-off parasitics and frozen check (top_eco_check_1) unfinished at landing"
+top_eco_check_1,2026-12-26,77c2de9,lpm_cluster,signoff,3.2,,8.6,,,,,"ECO configuration, --only parasitics,frozen on top_eco_11: parasitics 3 of 3 (no unannotated net at any corner), frozen 7 of 7; its timing sessions read func SS +3.2 setup, +20.6 hold, FF +162.4 setup, +8.6 hold"

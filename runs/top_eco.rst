@@ -277,5 +277,13 @@ the same (func SS +4.0 ps setup, FF +8.7 ps hold). Its DEF now reads::
 
     - u_hub.u_join.g_ahead\[0\].g_pair\[1\].lower_first$_DFF_P_ SDFHx1_ASAP7_75t_SL + PLACED ...
 
-A sign-off run of the parasitics and [frozen] checks on it (run
-top_eco_check_1) had not finished when this record was written.
+The sign-off command's parasitics and [frozen] checks on it (run
+top_eco_check_1) pass::
+
+    PASS  frozen       7 of 7 items passed, 1005 s
+    PASS  parasitics   3 of 3 items passed, 5276 s
+
+No net is left unannotated at any corner in either mode, and the timing
+sessions of that run read func SS +3.2 ps setup (``u_tile6/cfg_data[1]``,
+as in release 1.0) and +20.6 ps hold, func FF +162.4 ps setup and +8.6 ps
+hold. Its slack check itself was not part of the run.

@@ -101,10 +101,12 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   parasitics in its extraction. The ECO stage names those registers with
   unescaped brackets in the DEF, unlike the released ones, so their pins do
   not match the netlist. Run top_eco_11 (commit 77c2de9, same
-  netlist file and timing as top_eco_10) escapes them; its sign-off check
-  had not finished at this commit.
-- Open before release 1.1: that parasitics failure, the sign-off command's
-  timing, layout and deck checks of top_eco_10, then one `make signoff`
+  netlist file and timing as top_eco_10) escapes them, and the sign-off
+  command's parasitics and [frozen] checks pass on it (run
+  top_eco_check_1).
+- Open before release 1.1: the sign-off command's whole run on the ECO
+  top (its timing, layout and deck groups have not run on top_eco_11),
+  then one `make signoff`
   from a clean clone (the
   release run, which now signs off the ECO top). The record *Top
   functional ECO* gives the attempts and figures.
