@@ -82,9 +82,9 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   eco-bench-1.0`). `workload` 2,000, `all_tables` 2,000, `one_lane` 500,
   idle latency 135 cycles, level 8 cycles, as in release 1.0. Mutants 28
   of 30 and 18 of 20 control, lines 100%.
-- Layout (run top_eco_10, commit de21bcc; top_eco_11 differs only in
-  the new registers' names): 250 new cells and 6 new
-  registers, stitched into scan chain 5, and 37 released cells removed;
+- Layout (run top_eco_10, commit de21bcc; top_eco_11 differs only in the
+  new registers' names): 250 new cells and 6 new registers, stitched into
+  scan chain 5, and 37 released cells removed;
   no released cell moved. The flow's per-mode timing reads +4.0 ps setup at
   SS and +8.7 ps hold at FF (release 1.0: +14.3 and +8.7), with no router
   violation. Its routed netlist is proved equal to the patched RTL, the
@@ -95,7 +95,7 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   SLVT share (13.07%), the withdrawn-shape check and the view check passed;
   the cluster's LEF is release 1.0's byte for byte.
 - The sign-off command's timing group on top_eco_8 (run
-  top_eco_timing_1) met every slack (func SS +3.0 ps setup, FF +8.6 ps
+  top_eco_timing_1, commit 4ae5aba) met every slack (func SS +3.0 ps setup, FF +8.6 ps
   hold) but failed its parasitics check: 15 nets that the ECO made or
   changed, all ending on the six new registers, had no or partial
   parasitics in its extraction. The ECO stage names those registers with
@@ -106,10 +106,9 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   top_eco_check_1).
 - Open before release 1.1: the sign-off command's whole run on the ECO
   top (its timing, layout and deck groups have not run on top_eco_11),
-  then one `make signoff`
-  from a clean clone (the
-  release run, which now signs off the ECO top). The record *Top
-  functional ECO* gives the attempts and figures.
+  then one `make signoff` from a clean clone (the release run, which now
+  signs off the ECO top). The record *Top functional ECO* gives the
+  attempts and figures.
 - On the patched RTL, a control mutant survives that release 1.0's sample
   did not hold: `lpm_tile_config.sv:71`, `beat[1]` inverted in the tile's
   command decoder (run top_eco_function_1). It needs a better test.
