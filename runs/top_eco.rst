@@ -287,3 +287,18 @@ No net is left unannotated at any corner in either mode, and the timing
 sessions of that run read func SS +3.2 ps setup (``u_tile6/cfg_data[1]``,
 as in release 1.0) and +20.6 ps hold, func FF +162.4 ps setup and +8.6 ps
 hold. Its slack check itself was not part of the run.
+
+Reproducibility of the patch
+----------------------------
+
+Run again after the session's last layout, the patch search gave another
+set of rectified nets (40 cells removed in place of 37): it walked Python
+sets, whose order follows the interpreter's string hashing, so ties fell
+differently from one run to the next. Both patches passed their checks,
+but ``make`` must rebuild one. The search now sorts what it walks and
+breaks ties by name, and two runs with different hash seeds gave the same
+patch byte for byte: 17 rectified nets, 252 cells and 6 registers added,
+38 released cells removed. The [frozen] table's except list is written from
+it. The ECO top that ``make`` now builds therefore differs from top_eco_11
+in a few rectified nets; its timing, proof and sign-off come from the
+release run, not from the runs above.

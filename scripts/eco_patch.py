@@ -29,20 +29,26 @@ class Cell:
         self.directions = {}
         self.sequential = False
         self.gate = False
+        self.compiled = None
+
+    def functions(self):
+        """Output functions compiled once, by pin."""
+        if self.compiled is None:
+            self.compiled = {pin: compile_function(text, self.inputs) for pin, text in self.outputs.items()}
+        return self.compiled
 
 
-def liberty_groups(path):
+def liberty_text(path):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as stream:
-        text = stream.read()
-    return text
+        return stream.read()
 
 
 def read_cells(paths):
     """Pin directions and output functions of every cell in the Liberty files."""
     cells = {}
     for path in paths:
-        text = liberty_groups(path)
+        text = liberty_text(path)
         cell = None
         pin = None
         depth = 0
@@ -317,7 +323,6 @@ def simulate(netlist, cells, width, seed, held):
     """Word of every net, with flip-flop outputs, macro outputs and inputs free."""
     full = (1 << width) - 1
     values = {"const0": 0, "const1": full}
-    compiled = {}
     order = []
     pending = {}
     users = {}
@@ -338,7 +343,7 @@ def simulate(netlist, cells, width, seed, held):
             if pending[user] == 0:
                 ready.append(user)
 
-    for net in set(users) | set(netlist.ports):
+    for net in sorted(set(users) | set(netlist.ports)):
         if net in values:
             continue
         name = cut_name(netlist, cells, net)
@@ -368,14 +373,11 @@ def simulate(netlist, cells, width, seed, held):
         cell = cells[master]
         pins = {p: values[bits[p]] for p in cell.inputs if p in bits}
         level = 1 + max((netlist.levels.get(bits[p], 0) for p in cell.inputs if p in bits), default=0)
-        for pin, function in cell.outputs.items():
+        for pin, function in cell.functions().items():
             if pin not in bits:
                 continue
-            key = (master, pin)
-            if key not in compiled:
-                compiled[key] = compile_function(function, cell.inputs)
             netlist.levels[bits[pin]] = level
-            settle(bits[pin], eval(compiled[key], {"M": full}, {"v": pins}) & full)
+            settle(bits[pin], eval(function, {"M": full}, {"v": pins}) & full)
         order.append(name)
     return values, order
 
@@ -424,7 +426,7 @@ def endpoints(netlist, cells, ignore):
 
 # rectification
 
-def old_order_gates(netlist, cells, order, net):
+def fanout_gates(netlist, cells, net):
     """Combinational cells in the fanout of a net, in evaluation order."""
     position = netlist.position
     found = set()
@@ -440,9 +442,9 @@ def old_order_gates(netlist, cells, order, net):
     return sorted(found, key=position.get)
 
 
-def fanout_nets(netlist, cells, order, net):
+def fanout_nets(netlist, cells, net):
     nets = []
-    for instance in old_order_gates(netlist, cells, order, net):
+    for instance in fanout_gates(netlist, cells, net):
         master, bits = netlist.instances[instance]
         nets += [bits[p] for p in cells[master].outputs if p in bits]
     return nets
@@ -459,9 +461,9 @@ def resimulate(netlist, cells, values, gates, net, value, full, forced=()):
             if p in bits:
                 source = bits[p]
                 pins[p] = overlay[source] if source in overlay else values[source]
-        for pin, function in cell.outputs.items():
+        for pin, function in cell.functions().items():
             if pin in bits and bits[pin] not in forced:
-                overlay[bits[pin]] = eval(cell.compiled[pin], {"M": full}, {"v": pins}) & full
+                overlay[bits[pin]] = eval(function, {"M": full}, {"v": pins}) & full
     return overlay
 
 
@@ -483,23 +485,17 @@ def cone_nets(netlist, cells, nets):
     return found
 
 
-def find_substitutions(old, new, cells, old_values, old_order, new_values, old_ends, new_ends, changed, full,
+def find_substitutions(old, new, cells, old_values, new_values, old_ends, new_ends, changed, full,
                        candidates, banned=()):
     """Database nets to feed from new nets, chosen greedily by the mismatching bits that each removes."""
-    old.position = {name: i for i, name in enumerate(old_order)}
-    for cell in cells.values():
-        if not cell.sequential and not cell.gate:
-            try:
-                cell.compiled = {pin: compile_function(text, cell.inputs) for pin, text in cell.outputs.items()}
-            except Failure:
-                cell.compiled = None
     targets = {}
     for key in new_ends:
         if key in old_ends:
             targets.setdefault(old_ends[key], []).append(new_values[new_ends[key]])
     matched = set(v for n, v in old_values.items() if not n.startswith("const"))
-    old_cone = [n for n in cone_nets(old, cells, targets) if not old.ports.get(n)]
-    new_cone = [n for n in cone_nets(new, cells, [new_ends[k] for k in changed]) if new_values[n] not in matched]
+    old_cone = [n for n in sorted(cone_nets(old, cells, targets)) if not old.ports.get(n)]
+    new_cone = [n for n in sorted(cone_nets(new, cells, [new_ends[k] for k in changed]))
+                if new_values[n] not in matched]
     new_words = [(n, new_values[n]) for n in new_cone if new_values[n] not in (0, full)]
     values = dict(old_values)
 
@@ -523,7 +519,7 @@ def find_substitutions(old, new, cells, old_values, old_order, new_values, old_e
     gates_of = {}
     ends_of = {}
     for net in set(net for net, _ in pairs):
-        gates_of[net] = old_order_gates(old, cells, old_order, net)
+        gates_of[net] = fanout_gates(old, cells, net)
         reached = [net]
         for instance in gates_of[net]:
             master, bits = old.instances[instance]
@@ -587,6 +583,7 @@ def main():
     old = read_netlist(args.old, args.top, cells)
     new = read_netlist(args.new, args.top, cells)
     old_values, old_order = simulate(old, cells, args.width, args.seed, held)
+    old.position = {name: i for i, name in enumerate(old_order)}
     new_values, _ = simulate(new, cells, args.width, args.seed, held)
     full = (1 << args.width) - 1
 
@@ -634,16 +631,16 @@ def main():
         # gates behind such a net are kept, so only the logic ahead of it is new.
         substituted = {}
         if args.rectify:
-            substituted = find_substitutions(old, new, cells, old_values, old_order, new_values, old_ends, new_ends,
+            substituted = find_substitutions(old, new, cells, old_values, new_values, old_ends, new_ends,
                                              changed, full, args.candidates, banned_rectified)
         values = dict(old_values)
         downstream = set()
         done = {}
         for net, new_net in substituted.items():
-            values.update(resimulate(old, cells, values, old_order_gates(old, cells, old_order, net), net,
+            values.update(resimulate(old, cells, values, fanout_gates(old, cells, net), net,
                                      new_values[new_net], full, done))
             done[net] = new_net
-            downstream |= set(fanout_nets(old, cells, old_order, net))
+            downstream |= set(fanout_nets(old, cells, net))
         still = sorted(key for key in new_ends if key in old_ends and (
             values[old_ends[key]] != new_values[new_ends[key]] or key in copied))
 
@@ -656,7 +653,8 @@ def main():
                 continue
             if net not in old.driver and old.ports.get(net) != "input":
                 continue
-            if value not in by_word or old.levels.get(net, 0) < old.levels.get(by_word[value], 0):
+            rank = (old.levels.get(net, 0), net)
+            if value not in by_word or rank < (old.levels.get(by_word[value], 0), by_word[value]):
                 by_word[value] = net
 
         # cut points of the new netlist are found in the database by name
@@ -753,7 +751,7 @@ def main():
             patched = dict(check_old)
             done = {}
             for net, new_net in substituted.items():
-                patched.update(resimulate(old, cells, patched, old_order_gates(old, cells, old_order, net), net,
+                patched.update(resimulate(old, cells, patched, fanout_gates(old, cells, net), net,
                                           check_new[new_net], full, done))
                 done[net] = new_net
             for database_net, new_net in pairs_reused:
@@ -766,7 +764,7 @@ def main():
                     failures += 1
                     copied.add(key)
                     for net, new_net in substituted.items():
-                        if old_ends[key] in fanout_nets(old, cells, old_order, net) or old_ends[key] == net:
+                        if old_ends[key] in fanout_nets(old, cells, net) or old_ends[key] == net:
                             banned_rectified.add(net)
         print(f"eco_patch: build {attempt + 1}, {failures} failures on the check patterns "
               f"({len(substituted)} rectified nets, {len(still)} registers with copied cones)", flush=True)

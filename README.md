@@ -107,8 +107,11 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
 - Open before release 1.1: the sign-off command's whole run on the ECO
   top (its timing, layout and deck groups have not run on top_eco_11),
   then one `make signoff` from a clean clone (the release run, which now
-  signs off the ECO top). The record *Top functional ECO* gives the
-  attempts and figures.
+  signs off the ECO top). The patch search was made deterministic after
+  top_eco_11, and the patch that `make` now builds differs from that
+  run's in a few rectified nets (252 cells added and 38 removed, against
+  250 and 37), so the release run judges a layout that no run above has.
+  The record *Top functional ECO* gives the attempts and figures.
 - On the patched RTL, a control mutant survives that release 1.0's sample
   did not hold: `lpm_tile_config.sv:71`, `beat[1]` inverted in the tile's
   command decoder (run top_eco_function_1). It needs a better test.
