@@ -442,6 +442,19 @@ def fanout_gates(netlist, cells, net):
     return sorted(found, key=position.get)
 
 
+def depth_to_registers(netlist, cells):
+    """Levels of logic from each net to the registers, ports and macros that it reaches."""
+    gate_depth = {}
+    for instance in sorted(netlist.position, key=netlist.position.get, reverse=True):
+        master, bits = netlist.instances[instance]
+        loads = [load for p in cells[master].outputs if p in bits
+                 for load, _ in netlist.loads.get(bits[p], ()) if load in netlist.position]
+        # a load evaluated first reads a cut net (a clock buffer's, for one) and ends the walk
+        gate_depth[instance] = 1 + max((gate_depth.get(load, 0) for load in loads), default=0)
+    return lambda net: max((gate_depth[load] for load, _ in netlist.loads.get(net, ())
+                            if load in gate_depth), default=0)
+
+
 def fanout_nets(netlist, cells, net):
     nets = []
     for instance in fanout_gates(netlist, cells, net):
@@ -487,7 +500,11 @@ def cone_nets(netlist, cells, nets):
 
 def find_substitutions(old, new, cells, old_values, new_values, old_ends, new_ends, changed, full,
                        candidates, banned=()):
-    """Database nets to feed from new nets, chosen greedily by the mismatching bits that each removes."""
+    """Database nets to feed from new nets, chosen greedily by the mismatching bits that each removes.
+
+    Of pairs that remove as many bits, the one with the fewest levels of logic
+    from the registers through the new net and on through the database net wins.
+    """
     targets = {}
     for key in new_ends:
         if key in old_ends:
@@ -525,6 +542,7 @@ def find_substitutions(old, new, cells, old_values, new_values, old_ends, new_en
             master, bits = old.instances[instance]
             reached += [bits[p] for p in cells[master].outputs if p in bits]
         ends_of[net] = [n for n in reached if n in targets]
+    depth_after = depth_to_registers(old, cells)
     substituted = {}
     while True:
         best = None
@@ -537,11 +555,12 @@ def find_substitutions(old, new, cells, old_values, new_values, old_ends, new_en
                 continue
             overlay = resimulate(old, cells, values, gates_of[net], net, new_values[new_net], full, substituted)
             gain = before - mismatch(overlay, ends)
-            if gain > 0 and (best is None or gain > best[0]):
-                best = (gain, net, new_net, overlay)
+            rank = (gain, -(new.levels.get(new_net, 0) + depth_after(net)))
+            if gain > 0 and (best is None or rank > best[0]):
+                best = (rank, net, new_net, overlay)
         if best is None:
             break
-        gain, net, new_net, overlay = best
+        (gain, _), net, new_net, overlay = best
         values.update(overlay)
         substituted[net] = new_net
         print(f"eco_patch: {net} fed from {new_net} removes {gain} mismatching bits", flush=True)

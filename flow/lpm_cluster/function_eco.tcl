@@ -154,10 +154,12 @@ proc legalize_new {} {
             $inst setLocation {*}$location
         }
     }
+    # Only released cells are locked. A new cell that repair upsized may
+    # overlap a released neighbour set back above, and must make way.
     set locked {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {![dict exists $::placed $name]} continue
+        if {![dict exists $::released $name]} continue
         set status [$inst getPlacementStatus]
         if {$status ni {LOCKED FIRM COVER}} {
             $inst setPlacementStatus LOCKED
