@@ -86,3 +86,8 @@ top_eco_logic_4,2026-12-26,de21bcc,lpm_cluster,signoff,,,,,,,,"ECO configuration
 top_eco_timing_1,2026-12-26,4ae5aba,lpm_cluster,signoff,3.0,,8.6,,,,,"ECO configuration, --only timing on top_eco_8: slack 36 of 36, corners 11 of 11, electrical 13 of 13 pass; parasitics fails at SS, TT and FF: 15 ECO nets (new registers' outputs, their clock leaves, patch and repair nets) without or with partial parasitics"
 top_eco_11,2026-12-26,77c2de9,lpm_cluster,function_eco,4.0,0.0,8.7,,0,,,"top_eco_10 with the new registers' names escaped in the database; netlist file identical to top_eco_10's; sign-off parasitics and frozen check (top_eco_check_1) unfinished at landing"
 top_eco_check_1,2026-12-26,77c2de9,lpm_cluster,signoff,3.2,,8.6,,,,,"ECO configuration, --only parasitics,frozen on top_eco_11: parasitics 3 of 3 (no unannotated net at any corner), frozen 7 of 7; its timing sessions read func SS +3.2 setup, +20.6 hold, FF +162.4 setup, +8.6 hold"
+top_eco_12,2026-12-26,576f7b2,lpm_cluster,function_eco,,,,,,,,"deterministic patch (252 cells and 6 registers added, 38 removed): stopped at the second repair's legalization (DPL-0033, one overlap): a released cell set back to its place overlapped a locked new cell that repair had upsized"
+top_eco_13,2026-12-26,576f7b2+wip,lpm_cluster,function_eco,-32.9,-1167.2,8.7,,0,13579.3,94521,"legalization locks only released cells: routed, but 64 endpoints fail at SS; the rectification chosen by name for _056515_ puts 21 levels ahead of read_slot (12 new, 9 released); 198 cells swapped to SLVT"
+top_eco_14,2026-12-26,35a07b1,lpm_cluster,function_eco,3.2,0.0,8.7,,0,13574.1,94477,"ties of equal gain go to the rectification with the fewest levels (_062867_ from _049023_, 9 levels): 251 cells and 6 registers added, 40 removed; no SLVT swap; per-mode func SS +3.2 (occupied[0] to the crossbar), hold SS +20.5, FF +163.8 / +8.7; shift SS +1,739.7; DEF 75e11447"
+top_eco_mutants_1,2026-12-26,576f7b2,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only mutants on the patched RTL: 28 of 30, 18 of 20 control; survivors lpm_placement.sv:86, lpm_lane.sv:226, lpm_lane.sv:337 (as in release 1.0) and lpm_tile_config.sv:71 (beat[1] inverted on the hold branch of the beat count)"
+top_eco_own_14,2026-12-26,35a07b1,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"make signoff-beside on top_eco_14: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0; SLVT 13.04%; floorplan and scan checks 0 failures; scan shift 4 and 8 chains; four-state and random-start pass; withdrawn shape 95 files, 0 findings; equivalence with the patched RTL; views pass"

@@ -302,3 +302,92 @@ patch byte for byte: 17 rectified nets, 252 cells and 6 registers added,
 it. The ECO top that ``make`` now builds therefore differs from top_eco_11
 in a few rectified nets; its timing, proof and sign-off come from the
 release run, not from the runs above.
+
+top_eco_12 to top_eco_14
+------------------------
+
+The first build of the deterministic patch (top_eco_12) stopped at the
+second repair's legalization::
+
+    function eco: _090329_ set back from 417474 184680 to 417420 184680
+    [WARNING DPL-0005] Overlap check failed (1).
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+Repair had upsized a new cell and shifted its released neighbour by one
+site. The neighbour went back to its released place as intended, but the
+legalizer held every cell placed before the round, the upsized one too, so
+the overlap had no way out. The legalization now locks only the released
+cells, and new cells make way.
+
+That build (top_eco_13) routed, but missed setup at SS by 32.9 ps on 64
+endpoints after 198 SLVT swaps, all through one rectified net::
+
+    u_hub.g_lane[1].u_queue.room_one$_DFF_P_/QN
+      rebuffer, 10 new cells (eco_function_170 ... eco_function_236)
+      _105386_/B ... 7 released cells ... u_hub.u_intake.read_slot[3][7]$_DFFE_PP_/D
+      -32.9 ps
+
+Two rectifications removed 25 mismatching bits each, and the search, now
+sorted by name, took ``_056515_`` fed from the new net ``_058446_``. That
+new net lies 12 levels deep in the new netlist and the released net 9
+levels ahead of the registers, 21 in all. Run top_eco_10's patch, whose
+choice had followed the string hashing, fed ``_062867_`` from ``_049023_``
+instead (4 and 5 levels, 9 in all). Ties of equal gain now go to the
+rectification with the fewest levels through the new net and on through
+the released one, a property of the two netlists alone.
+
+top_eco_14 (commit 35a07b1) takes ``_062867_`` again: 17 rectified nets,
+251 cells and 6 registers added, 40 released cells removed, 73 released
+nets reused. It met timing at the second repair without a swap:
+
+========================== =========== =========== ===========
+Step, setup SS in session   top_eco_13  top_eco_14  top_eco_10
+========================== =========== =========== ===========
+placed and routed           -584.6      -576.9
+repaired (round 2)          -88.2       +3.2
+SLVT swaps                  198 cells   none
+round 3                     -32.9       +3.2        +4.0
+========================== =========== =========== ===========
+
+The flow's per-mode timing of its final stage, one corner a session:
+
+=============== =========== =========== ===========
+Figure           release     top_eco_13  top_eco_14
+                 1.0
+=============== =========== =========== ===========
+setup SS, func   +14.3       -32.9       +3.2
+hold SS, func    +20.5       +20.5       +20.5
+setup FF, func   +163.8      +163.3      +163.8
+hold FF, func    +8.7        +8.7        +8.7
+setup SS, shift  +1,765.6                +1,739.7
+=============== =========== =========== ===========
+
+Its worst path at SS is the one of top_eco_7, ``occupied[0]`` of lane 3 to
+the crossbar, which the new logic loads. 0 router violations, 0 unrouted
+nets, 13,574.1 um2 of cells, 94,477 cells; DEF sha256 75e11447, netlist
+9fb59561. The [frozen] except list is written from its patch.
+
+The own checks ran on top_eco_14 beside the sign-off command's whole run
+(``make signoff-beside``) and all passed:
+
+================================ ===================================================
+Check                             top_eco_14
+================================ ===================================================
+flat timing, func SS              setup +3.2 ps, hold +10.3 ps, 0 failing endpoints
+flat timing, func FF              setup +165.8 ps, hold +7.4 ps
+flat timing, shift SS             setup +836.1 ps, hold +10.3 ps
+flat timing, shift FF             setup +1,736.0 ps, hold +7.4 ps
+SLVT share                        tile 0.00%, top 13.04% (12,320 of 94,477)
+floorplan, tile and top           ``check_floorplan: 0 failures``,
+                                  ``check_floorplan_top: 0 failures``
+scan shift                        ``SCAN PASS 4 chains``, ``SCAN PASS 8 chains``
+four-state, random-start          ``PASS: 2 runs``, ``PASS: 6 runs``
+withdrawn shape                   ``check_withdrawn: 95 files, 0 findings``
+equivalence                       tile 14 s; top: ``.../lpm_cluster_eco/6_final.v
+                                  equals the RTL (62 s)``, the patched RTL
+hand-off views                    960 pins at the tile, 242 at the top, SPEF with
+                                  all 98,398 nets of the top's netlist
+================================ ===================================================
+
+The cluster's LEF and every view of the tile equal release 1.0's byte for
+byte; the top's netlist, SPEF and Liberty change.
