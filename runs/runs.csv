@@ -91,3 +91,4 @@ top_eco_13,2026-12-26,576f7b2+wip,lpm_cluster,function_eco,-32.9,-1167.2,8.7,,0,
 top_eco_14,2026-12-26,35a07b1,lpm_cluster,function_eco,3.2,0.0,8.7,,0,13574.1,94477,"ties of equal gain go to the rectification with the fewest levels (_062867_ from _049023_, 9 levels): 251 cells and 6 registers added, 40 removed; no SLVT swap; per-mode func SS +3.2 (occupied[0] to the crossbar), hold SS +20.5, FF +163.8 / +8.7; shift SS +1,739.7; DEF 75e11447"
 top_eco_mutants_1,2026-12-26,576f7b2,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only mutants on the patched RTL: 28 of 30, 18 of 20 control; survivors lpm_placement.sv:86, lpm_lane.sv:226, lpm_lane.sv:337 (as in release 1.0) and lpm_tile_config.sv:71 (beat[1] inverted on the hold branch of the beat count)"
 top_eco_own_14,2026-12-26,35a07b1,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"make signoff-beside on top_eco_14: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0; SLVT 13.04%; floorplan and scan checks 0 failures; scan shift 4 and 8 chains; four-state and random-start pass; withdrawn shape 95 files, 0 findings; equivalence with the patched RTL; views pass"
+top_eco_whole_1,2026-12-26,35a07b1,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477,"ECO configuration, whole run on top_eco_14 with --record: SIGNOFF PASS, 30 checks (record not compared: 21 figures written to runs/signoff.csv); slack 36 of 36, func SS +3.0 setup, FF +8.6 hold; IR 1.22% VDD, 1.58% VSS; 402.55 mW; frozen 7 of 7 (cells added 701, removed 40, resized 0, moved 0, nets rerouted 4,726); goals 10 of 10 (schedule 1,997, shared 1,998); mutants 28 of 30, 18 of 20; 16,021 s"

@@ -391,3 +391,46 @@ hand-off views                    960 pins at the tile, 242 at the top, SPEF wit
 
 The cluster's LEF and every view of the tile equal release 1.0's byte for
 byte; the top's netlist, SPEF and Liberty change.
+
+Whole sign-off of the ECO top
+-----------------------------
+
+The sign-off command's whole run on top_eco_14 (run top_eco_whole_1,
+commit 35a07b1, twelve jobs, 16,021 s) passed every check::
+
+    PASS  frozen       7 of 7 items passed, 1331 s
+    PASS  slack        36 of 36 items passed, 9151 s
+    PASS  ir           2 of 2 items passed, 13777 s
+    PASS  routing      6 of 6 items passed, 16021 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lpm_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+It ran with ``--record``: the release bars compare every main figure with
+``runs/signoff.csv``, which had no row for the ECO configuration, so a
+release run before this one would have failed its record check. Its
+figures beside release 1.0's (top_signoff_8):
+
+=========================== ============= =============
+Figure                       release 1.0   top_eco_whole_1
+=========================== ============= =============
+setup, func SS               +3.2 ps       +3.0 ps
+hold, func FF                +8.6 ps       +8.6 ps
+hold, func SS                +20.6 ps      +20.6 ps
+IR drop, VDD and VSS         1.22%, 1.58%  1.22%, 1.58%
+power at the workload        402.35 mW     402.55 mW
+cells placed                 93,816        94,477
+cell area                    13,510.4 um2  13,574.1 um2
+synthesized cells            59,269        59,428
+wire length                  2,482,071 um  2,488,550 um
+timed endpoints              85,188        85,218
+bench schedule, shared       1,678, 1,740  1,997, 1,998
+mutants, control             27/30, 19/20  28/30, 18/20
+=========================== ============= =============
+
+[frozen]: 701 cells added (the patch's 257 and the repair's buffers), 40
+removed, none resized or moved, 4,726 nets rerouted. The patch is 251
+cells and 6 registers, under the few hundred that would need a reason
+beyond the rule itself. The release run (``make signoff`` from a clean
+clone) has not been made.
