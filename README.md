@@ -65,7 +65,7 @@ both layouts as they were.
 Release 1.1 changes the lane that a key word joins: the admitting lane
 whose queue held the fewest words a cycle earlier, in place of the first
 in lane order (Interface document, section Frame table and masks). It is
-a functional ECO on release 1.0's routed top, and is not yet signed off.
+a functional ECO on release 1.0's routed top, and is not yet released.
 
 - The frozen RTL, model, testbench and layout scripts stay as they are, so
   `make` still rebuilds release 1.0, whose top sign-off is `make
@@ -75,46 +75,50 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   the logic that the released netlist lacks by random simulation
   (`scripts/eco_patch.py`), and places, repairs and routes it on the
   released database with every released cell kept where it was.
-- Function, on the patched copy (run top_eco_function_1, commit d29a182):
+- Function, on the patched copy (run top_eco_whole_1, commit 35a07b1):
   the bench's `schedule` run reads 1,997 results per 1,000 clocks and its
   new second phase, eight tables each in two lanes, 1,998; release 1.0's
   RTL under the same testbench reads 1,678 and 1,740 (`make
-  eco-bench-1.0`). `workload` 2,000, `all_tables` 2,000, `one_lane` 500,
-  idle latency 135 cycles, level 8 cycles, as in release 1.0. Mutants 28
-  of 30 and 18 of 20 control, lines 100%.
-- Layout (run top_eco_10, commit de21bcc; top_eco_11 differs only in the
-  new registers' names): 250 new cells and 6 new registers, stitched into
-  scan chain 5, and 37 released cells removed;
-  no released cell moved. The flow's per-mode timing reads +4.0 ps setup at
-  SS and +8.7 ps hold at FF (release 1.0: +14.3 and +8.7), with no router
-  violation. Its routed netlist is proved equal to the patched RTL, the
-  floorplan and scan check passes and the scan shift passes through all
-  eight chains. The sign-off command's logic group passes on it, [frozen]
-  included (run top_eco_logic_4). On the same patch one step earlier (runs
-  top_eco_8 and top_eco_9) flat timing at both corners in both modes, the
-  SLVT share (13.07%), the withdrawn-shape check and the view check passed;
-  the cluster's LEF is release 1.0's byte for byte.
-- The sign-off command's timing group on top_eco_8 (run
-  top_eco_timing_1, commit 4ae5aba) met every slack (func SS +3.0 ps setup, FF +8.6 ps
-  hold) but failed its parasitics check: 15 nets that the ECO made or
-  changed, all ending on the six new registers, had no or partial
-  parasitics in its extraction. The ECO stage names those registers with
-  unescaped brackets in the DEF, unlike the released ones, so their pins do
-  not match the netlist. Run top_eco_11 (commit 77c2de9, same
-  netlist file and timing as top_eco_10) escapes them, and the sign-off
-  command's parasitics and [frozen] checks pass on it (run
-  top_eco_check_1).
-- Open before release 1.1: the sign-off command's whole run on the ECO
-  top (its timing, layout and deck groups have not run on top_eco_11),
-  then one `make signoff` from a clean clone (the release run, which now
-  signs off the ECO top). The patch search was made deterministic after
-  top_eco_11, and the patch that `make` now builds differs from that
-  run's in a few rectified nets (252 cells added and 38 removed, against
-  250 and 37), so the release run judges a layout that no run above has.
-  The record *Top functional ECO* gives the attempts and figures.
-- On the patched RTL, a control mutant survives that release 1.0's sample
-  did not hold: `lpm_tile_config.sv:71`, `beat[1]` inverted in the tile's
-  command decoder (run top_eco_function_1). It needs a better test.
+  eco-bench-1.0`, run top_eco_function_1). `workload` 2,000, `all_tables`
+  2,000, `one_lane` 500, idle latency 135 cycles, level 8 cycles, as in
+  release 1.0. Mutants 28 of 30 and 18 of 20 control.
+- Layout (run top_eco_14, commit 35a07b1): 17 rectified nets, 251 new
+  cells and 6 new registers, stitched into a scan chain, and 40 released
+  cells removed; no released cell moved. The flow's per-mode timing reads
+  +3.2 ps setup at SS and +8.7 ps hold at FF (release 1.0: +14.3 and
+  +8.7), with no router violation and no SLVT swap. The patch search is
+  deterministic, and breaks ties between equally good rectifications by
+  logic depth (the record *Top functional ECO*, top_eco_12 to top_eco_14).
+- Own checks on top_eco_14, all passed (`make signoff-beside`): flat timing
+  func SS +3.2 ps setup and +10.3 ps hold, func FF +165.8 and +7.4, shift
+  SS +836.1, shift FF +1,736.0 and +7.4; SLVT share 13.04% (12,320 of
+  94,477 cells); floorplan and scan check of both levels, 0 failures;
+  scan shift through the tile's 4 and the top's 8 chains; four-state and
+  random-start runs; the withdrawn shape in none of 95 files; equivalence
+  of the routed netlist with the patched RTL (62 s); the view check at
+  both levels. The cluster's LEF and all of the tile's views equal release
+  1.0's byte for byte.
+- The sign-off command's whole run on top_eco_14 (run top_eco_whole_1,
+  commit 35a07b1) gave SIGNOFF PASS with 30 checks passed: setup +3.0 ps
+  at SS, hold +8.6 ps at FF, IR drop 1.22% VDD and 1.58% VSS, 402.55 mW,
+  DRC and LVS, the goals of release 1.1 (10 of 10) and [frozen] 7 of 7
+  (701 cells added with the repair's buffers, 40 removed, none moved or
+  resized). It ran with `--record` rather than the release bars, so that
+  `runs/signoff.csv` holds the ECO top's main figures, which the release
+  bars compare.
+- Open before release 1.1: one `make signoff` from a clean clone (the
+  release run, which signs off the ECO top with the release bars).
+- On the patched RTL a control mutant survives that release 1.0's sample
+  did not draw: `lpm_tile_config.sv:71`, bit 1 of a tile's beat count
+  inverted on the branch that holds the count while `cfg_valid` is low
+  (run top_eco_whole_1). The count is read only while a node write is
+  being received, and the configuration unit sends the four data beats
+  of a node write in the four cycles after its header (Interface
+  document, section Contexts and tile ports), so within a write the held
+  branch is taken only around a reset, which clears the write. No check
+  at the cluster's ports can tell the mutant apart, and the tile has no
+  bench of its own at its ports. This is reasoned from the RTL, not
+  proved.
 
 ## Open items
 
@@ -127,7 +131,12 @@ a functional ECO on release 1.0's routed top, and is not yet signed off.
   (no pin left, the same flow figures as top_route_12). The top's flow
   takes 38 minutes of that (24 in its detailed route, 4 in the ECO stage,
   in the release build). That is above the
-  specification's aim of 30 minutes.
+  specification's aim of 30 minutes. The CI run of commit 576f7b2 failed
+  after 2,646 s because the build machine's disk was full: errno 28 while
+  the top's merged GDS was written, and the top's early check could then
+  write neither its timing logs nor its report. The flow's own checks,
+  which those steps wait for, had passed. Old build folders on the
+  machine were removed.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
@@ -170,8 +179,9 @@ equivalence of each level's routed netlist with the RTL.
 
 `make signoff` is the release run. From a clean checkout it builds the
 kit and the tile to GDS and views, then runs the tile's whole sign-off
-beside the top's build (the top's levels and power checks read the tile's
-report), then the top's whole sign-off beside the project's own checks
+beside the top's build (release 1.0's top, then the functional ECO on its
+routed database; the top's levels and power checks read the tile's
+report), then the ECO top's whole sign-off beside the project's own checks
 (four-state and random-start simulation, scan shift through every chain,
 flat timing across the hierarchy at each corner and mode, the SLVT share,
 the floorplan checks, the withdrawn-shape check, equivalence of each
