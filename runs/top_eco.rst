@@ -338,7 +338,9 @@ the released one, a property of the two netlists alone.
 
 top_eco_14 (commit 35a07b1) takes ``_062867_`` again: 17 rectified nets,
 251 cells and 6 registers added, 40 released cells removed, 73 released
-nets reused. It met timing at the second repair without a swap:
+nets reused. Run again on the same netlists after the sign-off run, the
+search wrote the same edit script and report byte for byte. It met
+timing at the second repair without a swap:
 
 ========================== =========== =========== ===========
 Step, setup SS in session   top_eco_13  top_eco_14  top_eco_10
