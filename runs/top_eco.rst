@@ -436,3 +436,12 @@ removed, none resized or moved, 4,726 nets rerouted. The patch is 251
 cells and 6 registers, under the few hundred that would need a reason
 beyond the rule itself. The release run (``make signoff`` from a clean
 clone) has not been made.
+
+A reading of the patch search after that run found that its simulation
+evaluated every gate fed only by registers and ports twice, and kept the
+second place in its evaluation order, behind the gates that it feeds. The
+values were right, but the order was not topological, so the depth walk
+added for top_eco_14 had to skip such gates. The simulation now queues
+each gate once. On top_eco_14's netlists the search writes the same edit
+script and report byte for byte as before, so the layout and its sign-off
+stand.

@@ -334,6 +334,7 @@ def simulate(netlist, cells, width, seed, held):
         pending[name] = len(inputs)
         for net in inputs:
             users.setdefault(net, []).append(name)
+    sources = [name for name, count in pending.items() if count == 0]
     ready = []
 
     def settle(net, value):
@@ -353,9 +354,7 @@ def simulate(netlist, cells, width, seed, held):
             settle(net, full if held[net] else 0)
         else:
             settle(net, word_of(name, width, seed))
-    for name, count in pending.items():
-        if count == 0:
-            ready.append(name)
+    ready += sources
     for net in ("const0", "const1"):
         for user in users.get(net, ()):
             pending[user] -= 1
@@ -449,8 +448,7 @@ def depth_to_registers(netlist, cells):
         master, bits = netlist.instances[instance]
         loads = [load for p in cells[master].outputs if p in bits
                  for load, _ in netlist.loads.get(bits[p], ()) if load in netlist.position]
-        # a load evaluated first reads a cut net (a clock buffer's, for one) and ends the walk
-        gate_depth[instance] = 1 + max((gate_depth.get(load, 0) for load in loads), default=0)
+        gate_depth[instance] = 1 + max((gate_depth[load] for load in loads), default=0)
     return lambda net: max((gate_depth[load] for load, _ in netlist.loads.get(net, ())
                             if load in gate_depth), default=0)
 
