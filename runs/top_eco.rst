@@ -445,3 +445,10 @@ added for top_eco_14 had to skip such gates. The simulation now queues
 each gate once. On top_eco_14's netlists the search writes the same edit
 script and report byte for byte as before, so the layout and its sign-off
 stand.
+
+.. image:: lpm_cluster_eco_routed.png
+
+The routed ECO top of top_eco_14, drawn from its final DEF by
+``flow/lpm_cluster/routed_picture.tcl`` in the ECO stage of ``make``. At
+this scale it cannot be told from release 1.0's top: the patch lies in the
+hub band, and no released cell moved.
