@@ -88,7 +88,8 @@ a functional ECO on release 1.0's routed top, and is not yet released.
   +3.2 ps setup at SS and +8.7 ps hold at FF (release 1.0: +14.3 and
   +8.7), with no router violation and no SLVT swap. The patch search is
   deterministic, and breaks ties between equally good rectifications by
-  logic depth (the record *Top functional ECO*, top_eco_12 to top_eco_14).
+  logic depth (the record *Top functional ECO*, top_eco_12 to top_eco_14,
+  which also pictures the routed ECO top).
 - Own checks on top_eco_14, all passed (`make signoff-beside`): flat timing
   func SS +3.2 ps setup and +10.3 ps hold, func FF +165.8 and +7.4, shift
   SS +836.1, shift FF +1,736.0 and +7.4; SLVT share 13.04% (12,320 of
