@@ -125,8 +125,11 @@ a functional ECO on release 1.0's routed top, and is not yet released.
 
 - CI (`make ci` through `.ci/run`), which now also runs the ECO
   configuration's function checks on the patched copy, passed from a
-  clean clone with an empty HOME at commit 87c090c in 52.4 minutes
-  (3,144 s), beside a sign-off check run on the same machine. Earlier, at
+  clean clone with an empty HOME at commit 78b0ac8 in 47.2 minutes
+  (2,830 s), alone on the build machine; the commits after it change the
+  patch search, which CI does not run, and the records. At commit 87c090c
+  it took 52.4 minutes (3,144 s), beside a sign-off check run on the same
+  machine. Earlier, at
   commit dd744fc, it took 51.4 minutes (3,083 s) alone on the build
   machine, with the new banks vectors and the ECO stage's failing exit
   (no pin left, the same flow figures as top_route_12). The top's flow
