@@ -126,7 +126,7 @@ a functional ECO on release 1.0's routed top, and is not yet released.
 - CI (`make ci` through `.ci/run`), which now also runs the ECO
   configuration's function checks on the patched copy, passed from a
   clean clone with an empty HOME at commit 78b0ac8 in 47.2 minutes
-  (2,830 s), alone on the build machine; the commits after it change the
+  (2,830 s), with two short patch-search runs beside it; the commits after it change the
   patch search, which CI does not run, and the records. At commit 87c090c
   it took 52.4 minutes (3,144 s), beside a sign-off check run on the same
   machine. Earlier, at
