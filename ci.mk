@@ -46,7 +46,7 @@ CI_MODE_BARS := setup_slow_ps setup_fast_ps hold_slow_ps hold_fast_ps
 # $(1) level, $(2) stage
 define check_stage
 	$(if $(filter 6_final,$(2)), \
-	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.summary --level $(1) --require drc unrouted && \
+	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.summary --level $(1) --require drc unrouted unconnected_supply illegal_macros && \
 	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.func.summary --level $(1) --require $(CI_MODE_BARS) && \
 	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/6_final.shift.summary --level $(1).shift --require $(CI_MODE_BARS), \
 	  $(PYTHON) scripts/check_flow.py $(BUILD)/$(1)/$(2).summary --level $(1))

@@ -135,9 +135,10 @@ foreach pin $hold_pins {
 
 if {[dict size $targets] == 0 && [llength $hold_pins] == 0} {
     puts "eco: nothing to repair, 5_route is written unchanged as 5_3_eco"
-    if {[file exists $build_dir/5_route.drc.rpt]} {
-        file copy -force $build_dir/5_route.drc.rpt $build_dir/5_3_eco.drc.rpt
+    if {![file exists $build_dir/5_route.drc.rpt]} {
+        error "eco: the router's report $build_dir/5_route.drc.rpt is missing"
     }
+    file copy -force $build_dir/5_route.drc.rpt $build_dir/5_3_eco.drc.rpt
     write_stage 5_3_eco
     exit
 }

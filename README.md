@@ -176,7 +176,12 @@ It runs, in two make jobs, the reference model's self-tests and the
 sign-off command's lock, design, bench, coverage and mutants checks at both
 levels beside the flow at full size: both levels through detailed routing
 to their final databases and GDS, with the top's ECO stage, and each
-level's timing per mode, one corner a session, held to zero slack. Then
+level's timing per mode, one corner a session, held to zero slack, and
+each level's final database to no router violation, no unrouted net, no
+supply pin that the power grid does not reach from the level's supply
+ports and no illegal macro (unplaced, turned off the rows' orientations,
+overlapping another or outside the core). A missing router report stops
+the final stage, and a count that cannot be made fails the check. Then
 come the sign-off command's early check of each placed level, the
 floorplan, scan-chain, feed-point and withdrawn-shape checks, and
 equivalence of each level's routed netlist with the RTL.
