@@ -266,6 +266,10 @@ Software must keep these rules, which the block does not check:
 
 - Write every node that a lookup can reach before it is used. Bank contents
   are undefined after power-up.
+- Give every lane whose mask is not 0 a key bit in at least one of its
+  frame entries. Without one, the lane's keys never leave its queue, and a
+  later mask or frame write for the lane, or a fence, waits for ever, so
+  the key stream stops until a reset.
 - Write a lane's frame entries before its table mask. A reset clears the
   masks but keeps the entries, so only the masks need writing again.
 - Send a fence between unlinking a node or a result value and reusing it.

@@ -48,8 +48,8 @@ Bits        Field     Meaning
 ========== ======== ===========================================
 
 A configuration packet is a beat with both words valid and table 15 in
-word 0. Word 1 of a packet is its payload and its table field is not
-read. A word of table 15 in any other position is a lookup of a table that
+word 0. Word 1 of a packet is its payload, and its table and tag fields
+are not read. The packet's tag is word 0's. A word of table 15 in any other position is a lookup of a table that
 no lane admits.
 
 Result stream
@@ -99,7 +99,8 @@ Bits        Field
 Opcode    Name           Effect
 ======== ============== =====================================================================
 0         (none)         no effect, no response
-1         node low       holds payload bits 63:0 as node bits 63:0 of the next node write
+1         node low       holds payload bits 63:0 as node bits 63:0 of later node writes,
+                         until the next node low or reset
 2         node write     writes payload bits 63:0 as node bits 127:64, with the held low
                          half, to node (tile, lane, index)
 3         frame write    writes payload bits 31:0 to frame entry (lane, entry)
@@ -111,7 +112,10 @@ Opcode    Name           Effect
 9 to 15   (none)         no effect, no response
 ======== ============== =====================================================================
 
-A packet stops the key stream until it is done. Keys taken before it are
+Fields and payload bits that an opcode does not use are ignored.
+
+Words taken after a packet wait in the intake buffer until it is done, and
+``key_ready`` falls as the buffer fills. Keys taken before it are
 still placed and walked. Only log read and fence send a result word (code
 3, with the packet's tag).
 
@@ -300,6 +304,9 @@ Field   Contents
 5-15    0
 ====== ===================================================================
 
+Bits that the table does not name read 0, and fields 3 and 4 are 0 while
+the latest event is none.
+
 The node index of a misroute is the pointer's index. An event at slot 15
 is logged with the index of the result node.
 
@@ -310,7 +317,9 @@ Each lane has 16 frame entries of 32 bits and a 15-bit table mask. Entry e
 is used by the crossbar in the cycles in which the free-running frame
 counter equals e. For destination tile d, bits 4d+2:4d name the source
 tile whose context it takes, and bit 4d+3 lets it take a new key. Every
-entry must send each continuing context to exactly one destination. Bit t
+entry must send each continuing context to exactly one destination. A lane
+whose mask is not 0 must have a key bit in at least one of its entries.
+Bit t
 of a mask lets the lane take lookups of table t. A lane whose mask is 0
 forwards no valid context.
 
@@ -363,8 +372,10 @@ Reset
 ``rst_n`` must be held low for at least 8 cycles, that is, sampled low
 at 8 rising edges in a row. The frame counter, contexts, queues, pending
 configuration, table masks and ECC logs are reset, and so are the log
-holding registers and the held low half of a node write. Bank contents and
-frame entries keep their values.
+holding registers and the held low half of a node write, which is then 0.
+Bank contents and frame entries keep their values. A packet that the reset
+cuts has acted in full or not at all, so a node holds its old or its new
+contents.
 
 The reset acts at the ports from the first rising edge at which ``rst_n``
 is sampled low. Call that edge R, the first edge after it at which

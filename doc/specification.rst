@@ -74,10 +74,10 @@ every second ring position in one pass and the others in the next. This
 spreads each lane's half a placement a clock evenly over the ring. With
 free choice a lane's share of one pass can drift far from half, and its
 queue then runs dry in one pass and overflows in the next. A lane out of
-turn may place only while no lane in turn holds a key, so a lane working
-alone still fills its ring at one key a clock. When a response takes one of
-the two slots of a cycle, a rotating order breaks the tie between the lanes
-in turn.
+turn may place only while no lane in turn holds a key in this cycle or held
+one in the cycle before, so a lane working alone still fills its ring at
+one key a clock. When a response takes one of the two slots of a cycle,
+which of the lanes in turn takes the other slot is free.
 
 A key whose table no lane admits is queued and placed as the Interface
 document describes. It travels the ring as a context that reads no bank and
@@ -126,20 +126,22 @@ its word then enters the response queue.
 
 A node write is acknowledged later than a log command, and later still
 while the lane's bank is being read for lookups. The cost of each
-operation, seen as a stall of the key stream, is:
+operation is given as the cycles of ``key_ready`` low that it adds to a
+full stream of lookups, which is what a parser sees:
 
 ================ ===================================================================
 Operation         Stall of the key stream
 ================ ===================================================================
-node low          one beat
+node low          3 cycles (it holds the intake one cycle)
 node write        a few cycles on an idle lane, and under full traffic up to the
                   bound given in section Verification figures
 frame or mask     until the lane's queue has drained and its last context has
 write             retired, up to the queue drain plus one lookup latency
-log capture       a few cycles for the command and its acknowledgement
-log clear         a few cycles for the command and its acknowledgement
-log read          a few cycles, plus a response entry (stalls further only when
+log capture       8 cycles
+log clear         8 cycles
+log read          9 cycles, plus a response entry (stalls further only when
                   the response queue is full)
+no effect         3 cycles (opcodes 0 and 9 to 15)
 fence             until every earlier lookup has retired, up to the queue drain
                   plus one lookup latency
 ================ ===================================================================
@@ -295,15 +297,16 @@ idle lookup latency                              135 cycles                135 c
 
 Release 1.1 is judged on the same runs with the ECO's testbench, whose
 ``schedule`` run has a second phase: eight tables, each admitted by two
-lanes, both key words valid every cycle. Its sign-off configuration sets
+lanes (every pair of lanes once and two disjoint pairs again, four tables a
+lane), both key words valid every cycle. Its sign-off configuration sets
 goals of at least 1,950 for ``schedule`` and 1,900 for that phase, and
 holds the other figures at release 1.0's. Measured on the patched RTL (run
 top_eco_function_1) and, with the same testbench, on release 1.0's RTL:
 
-=============================================== ============= ============= =============
-Figure                                           Goal (1.1)    Release 1.0   Release 1.1
-                                                               RTL           RTL
-=============================================== ============= ============= =============
+================================================= ============= ============= =============
+Figure                                            Goal (1.1)    Release 1.0   Release 1.1
+                                                                RTL           RTL
+================================================= ============= ============= =============
 ``schedule``, one word in ten unadmitted          at least      1,678         1,997
                                                   1,950
 ``schedule``, second phase (tables in two lanes)  at least      1,740         1,998
@@ -315,7 +318,7 @@ Figure                                           Goal (1.1)    Release 1.0   Rel
 ``one_lane``                                      at least 500  500           500
 idle lookup latency, cycles                       at most 135   135           135
 level cycles                                      at most 8     8             8
-=============================================== ============= ============= =============
+================================================= ============= ============= =============
 
 Node capacity
 ~~~~~~~~~~~~~
@@ -702,11 +705,16 @@ reset pipeline                    4 stages, so the stages see reset at most 3 cy
 ``key_ready`` after reset         first high 5 cycles after ``rst_n`` is first high
 idle lookup latency               135 cycles from the cycle a key is taken to the cycle its
                                   result is valid, 136 when the two keys of one beat go to
-                                  lanes of different pairs
+                                  lanes of different pairs, and 137 where the pair of the
+                                  first has the turn again in the next cycle, at a flip of
+                                  the turn pattern
 node-write stall                  at most 160 cycles under full traffic (155 measured by the
                                   testbench run ``config``)
 tile acknowledgement              second cycle after the header of a log command, third cycle
                                   after the last beat of a node write at the earliest
+log read                          its word leaves 14 cycles after the take on an idle cluster,
+                                  and within 136 cycles in a full stream of lookups when no
+                                  other packet is ahead of it and the response queue has room
 ================================ ============================================================
 
 Known risks

@@ -45,8 +45,8 @@ module lpm_placement
   // all a lane can take, spread evenly. Free choice among the eligible lanes
   // lets a lane's share of one pass drift far from half, and its queue then
   // runs dry in one pass and fills in the next. A lane out of turn may place
-  // only while no lane in turn holds a key, so a lone lane still fills its
-  // ring at one key a clock.
+  // only while no lane in turn holds a key in this cycle or held one in the
+  // cycle before, so a lone lane still fills its ring at one key a clock.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_turn
     assign turn_next[lane] = ((lane / 2) % 2 == 1) == (time_next[0] ^ time_next[6]);
   end
