@@ -92,3 +92,6 @@ top_eco_14,2026-12-26,35a07b1,lpm_cluster,function_eco,3.2,0.0,8.7,,0,13574.1,94
 top_eco_mutants_1,2026-12-26,576f7b2,lpm_cluster,signoff,,,,,,,,"ECO configuration, --only mutants on the patched RTL: 28 of 30, 18 of 20 control; survivors lpm_placement.sv:86, lpm_lane.sv:226, lpm_lane.sv:337 (as in release 1.0) and lpm_tile_config.sv:71 (beat[1] inverted on the hold branch of the beat count)"
 top_eco_own_14,2026-12-26,35a07b1,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"make signoff-beside on top_eco_14: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0; SLVT 13.04%; floorplan and scan checks 0 failures; scan shift 4 and 8 chains; four-state and random-start pass; withdrawn shape 95 files, 0 findings; equivalence with the patched RTL; views pass"
 top_eco_whole_1,2026-12-26,35a07b1,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477,"ECO configuration, whole run on top_eco_14 with --record: SIGNOFF PASS, 30 checks (record not compared: 21 figures written to runs/signoff.csv); slack 36 of 36, func SS +3.0 setup, FF +8.6 hold; IR 1.22% VDD, 1.58% VSS; 402.55 mW; frozen 7 of 7 (cells added 701, removed 40, resized 0, moved 0, nets rerouted 4,726); goals 10 of 10 (schedule 1,997, shared 1,998); mutants 28 of 30, 18 of 20; 16,021 s"
+flow_gate_1,2026-12-26,7395eb4,lpm_tile,flow_check,,,,,0,,,"supply and macro counts of the final stage on bad inputs, scratch sessions on the tile's 6_final (DEF d7f06122): one memory's VDD vias removed gives unconnected_supply 1 and check_flow exit 1; a cell off VDD 1; an overlapping, a displaced and an R90 memory give illegal_macros 2, 1, 2; a summary without the keys fails; final.tcl without the router report stops (exit 1); the clean database passes"
+flow_gate_2,2026-12-26,f302382,lpm_cluster,flow_check,,,,,0,,,"the same on the top's 6_final of the release build (DEF 242fe1cc): the 880 VDD vias inside u_tile5's outline removed give unconnected_supply 1 (the grid check names u_tile5) and check_flow exit 1"
+release11_try1,2026-12-26,f302382,lpm_cluster,signoff,,,,,,,,"make signoff from a clean clone under /var/cache, stopped by hand 40 minutes in: the tile's sign-off gave SIGNOFF PASS with 28 checks, lock not applicable (no lock folder beside the clone), and the build rebuilt the tile (d7f06122), the top (242fe1cc) and the ECO top (75e11447) with 0 unconnected supply pins and 0 illegal macros; run again from a clone beside the lock"

@@ -123,24 +123,13 @@ a functional ECO on release 1.0's routed top, and is not yet released.
 
 ## Open items
 
-- CI (`make ci` through `.ci/run`), which now also runs the ECO
-  configuration's function checks on the patched copy, passed from a
-  clean clone with an empty HOME at commit 78b0ac8 in 47.2 minutes
-  (2,830 s), with two short patch-search runs beside it; the commits after it change the
-  patch search, which CI does not run, and the records. At commit 87c090c
-  it took 52.4 minutes (3,144 s), beside a sign-off check run on the same
-  machine. Earlier, at
-  commit dd744fc, it took 51.4 minutes (3,083 s) alone on the build
-  machine, with the new banks vectors and the ECO stage's failing exit
-  (no pin left, the same flow figures as top_route_12). The top's flow
-  takes 38 minutes of that (24 in its detailed route, 4 in the ECO stage,
-  in the release build). That is above the
-  specification's aim of 30 minutes. The CI run of commit 576f7b2 failed
-  after 2,646 s because the build machine's disk was full: errno 28 while
-  the top's merged GDS was written, and the top's early check could then
-  write neither its timing logs nor its report. The flow's own checks,
-  which those steps wait for, had passed. Old build folders on the
-  machine were removed.
+- CI (`make ci` through `.ci/run`) passed from a clean clone with an
+  empty HOME at commit f302382 in 37.5 minutes (2,253 s), at the lowest
+  CPU priority beside the first 40 minutes of a release run (the tile's
+  sign-off and the top's build). The top's flow took 31 minutes of it,
+  from synthesis to its per-mode timing (12.5 in its detailed route, 2.5
+  in the ECO stage), so the specification's aim of 30 minutes is still
+  missed.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
