@@ -33,7 +33,7 @@ The bad inputs (run flow_gate_1)
 --------------------------------
 
 Each case read the tile's rebuilt ``6_final.odb`` (commit 7395eb4, DEF
-sha256 d7f06122, the tile of every earlier build), made one fault in a
+sha256 d7f06122), made one fault in a
 scratch session, ran the two counts of ``flow/common/integrity.tcl`` and
 wrote a summary that ``scripts/check_flow.py`` judged with the flow
 check's ``--require`` list. The scratch script is not in the tree. What
@@ -92,8 +92,11 @@ top ``6_final`` (1.0)         242fe1cc        release build, CI     0, 0 of 8
 ECO top ``6_final`` (1.1)     75e11447        release build         0, 0 of 8
 ============================ =============== ==================== =================
 
-Each DEF is that of every earlier build of the layout (the ECO top's that
-of run top_eco_14), so the layouts needed no change. CI at commit f302382
+The top's DEF is release 1.0's and the ECO top's that of run top_eco_14.
+No earlier record gives the tile's DEF checksum; it was the same in the
+three builds of commit 7395eb4 or later (the working checkout and both
+release clones), and the top built on its views is release 1.0's. The
+layouts needed no change. CI at commit f302382
 (clean clone, empty HOME) held both levels to the new keys::
 
     pass: flow.lpm_tile.drc 0
@@ -105,5 +108,15 @@ of run top_eco_14), so the layouts needed no change. CI at commit f302382
     pass: flow.lpm_cluster.supply 0
     pass: flow.lpm_cluster.macros 0
 
-CI does not build the ECO top; the release run's final stage writes its
-counts, and ``scripts/check_flow.py`` on that summary passed.
+CI does not build the ECO top. On the release run's build (commit
+f302382, the three DEFs above), ``scripts/check_flow.py`` with the same
+``--require`` list passed each level's summary::
+
+    pass: flow.lpm_tile.supply 0
+    pass: flow.lpm_tile.macros 0
+    pass: flow.lpm_cluster.supply 0
+    pass: flow.lpm_cluster.macros 0
+    pass: flow.lpm_cluster_eco.supply 0
+    pass: flow.lpm_cluster_eco.macros 0
+
+with ``drc 0`` and ``unrouted 0`` at each, and exit 0 three times.
