@@ -95,3 +95,4 @@ top_eco_whole_1,2026-12-26,35a07b1,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477
 flow_gate_1,2026-12-26,7395eb4,lpm_tile,flow_check,,,,,0,,,"supply and macro counts of the final stage on bad inputs, scratch sessions on the tile's 6_final (DEF d7f06122): one memory's VDD vias removed gives unconnected_supply 1 and check_flow exit 1; a cell off VDD 1; an overlapping, a displaced and an R90 memory give illegal_macros 2, 1, 2; a summary without the keys fails; final.tcl without the router report stops (exit 1); the clean database passes"
 flow_gate_2,2026-12-26,f302382,lpm_cluster,flow_check,,,,,0,,,"the same on the top's 6_final of the release build (DEF 242fe1cc): the 880 VDD vias inside u_tile5's outline removed give unconnected_supply 1 (the grid check names u_tile5) and check_flow exit 1"
 release11_try1,2026-12-26,f302382,lpm_cluster,signoff,,,,,,,,"make signoff from a clean clone under /var/cache, stopped by hand 40 minutes in: the tile's sign-off gave SIGNOFF PASS with 28 checks, lock not applicable (no lock folder beside the clone), and the build rebuilt the tile (d7f06122), the top (242fe1cc) and the ECO top (75e11447) with 0 unconnected supply pins and 0 illegal macros; run again from a clone beside the lock"
+tile_signoff_12,2026-12-26,f302382,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"release run of 1.1, clean clone, --release at six jobs beside the top's build and ECO: SIGNOFF PASS, 29 checks, record 18 of 18; IR 0.59%, 41.56 mW; mutants 29 of 30 and 18 of 20 control; final DEF d7f06122"

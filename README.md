@@ -107,8 +107,14 @@ a functional ECO on release 1.0's routed top, and is not yet released.
   resized). It ran with `--record` rather than the release bars, so that
   `runs/signoff.csv` holds the ECO top's main figures, which the release
   bars compare.
-- Open before release 1.1: one `make signoff` from a clean clone (the
-  release run, which signs off the ECO top with the release bars).
+- Open before release 1.1: the release run, one `make signoff` from a
+  clean clone of commit f302382, started at 20:47 UTC on 2026-12-26. By
+  22:00 the tile's sign-off had given SIGNOFF PASS with the release bars
+  (29 checks, run tile_signoff_12), the three layouts had come out with
+  the DEF checksums of their earlier builds (the ECO top's 75e11447, as
+  in top_eco_14), and every own check on the ECO top had passed with the
+  figures of top_eco_own_14; the ECO top's whole sign-off was still
+  running.
 - On the patched RTL a control mutant survives that release 1.0's sample
   did not draw: `lpm_tile_config.sv:71`, bit 1 of a tile's beat count
   inverted on the branch that holds the count while `cfg_valid` is low
