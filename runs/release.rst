@@ -1,3 +1,86 @@
+Release 1.1
+===========
+
+Release 1.1 is commit f302382: release 1.0's layouts with the functional
+ECO of the record *Top functional ECO* on its top. It was made from a
+clean clone of that commit, with an empty build folder, by one call::
+
+    make signoff
+
+which ran from 20:47:52 on 2026-12-26 to 00:59:54 (15,122 s, 4 h 12 min),
+and make exited 0. The kit, the tile and its views were built first, then
+the tile's whole sign-off ran at six jobs beside the top's build and the
+ECO, then the ECO top's whole sign-off at twelve jobs beside the own
+checks, the equivalence of each level's routed netlist and the hand-off
+views. Both sign-off runs carried the release bars (``--release``).
+``signoff/pending`` was empty. An earlier start of the same commit from a
+clone where the locked limits could not be compared was stopped after 40
+minutes (release11_try1) and is not the release.
+
+The tile's final DEF (d7f06122), release 1.0's top (242fe1cc) and the ECO
+top (75e11447, that of run top_eco_14) came out as in their earlier
+builds, and each final stage counted 0 unconnected supply pins and 0
+illegal macros (the record *Flow check*).
+
+Verdicts
+--------
+
+The tile (run tile_signoff_12, 618 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO top (run top_eco_release_1, 12,647 s)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 988 s
+    PASS  slack        36 of 36 items passed, 6975 s
+    PASS  ir           2 of 2 items passed, 10484 s
+    PASS  routing      6 of 6 items passed, 12647 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lpm_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its main figures equal those of run top_eco_whole_1 on the same layout:
+setup +3.0 ps at SS, hold +8.6 ps at FF (+20.6 ps at SS), IR drop 1.2187% VDD
+and 1.5806% VSS, 402.55 mW, 13,574.1 um2 of cells, 94,477 cells placed,
+[frozen] 701 cells added, 40 removed, none moved or resized, 4,726 nets
+rerouted; bench ``schedule`` 1,997 and its second phase 1,998 results per
+1,000 clocks, ``workload`` 2,000, latency 135 cycles, level 8 cycles;
+mutants 28 of 30 and 18 of 20 control, with the survivors of
+top_eco_mutants_1.
+
+Own checks
+----------
+
+Every own check passed (run top_eco_own_release_1), with the figures of
+top_eco_own_14:
+
+============================== =========================================================================
+Check                           Result
+============================== =========================================================================
+flat timing, func SS            setup +3.2 ps, hold +10.3 ps, 0 failing endpoints
+flat timing, func FF            setup +165.8 ps, hold +7.4 ps, 0 failing endpoints
+flat timing, shift SS           setup +836.1 ps, hold +10.3 ps, 0 failing endpoints
+flat timing, shift FF           setup +1,736.0 ps, hold +7.4 ps, 0 failing endpoints
+SLVT share                      tile 0.00% (0 of 16,774), ECO top 13.04% (12,320 of 94,477)
+floorplan, tile and ECO top     ``check_floorplan: 0 failures``, ``check_floorplan_top: 0 failures``;
+                                chains hold 4,275 of 4,275 and 15,460 of 15,460 top scan cells
+withdrawn shape                 ``check_withdrawn: 83 files, 0 findings``
+four-state, random-start        ``PASS: 2 runs``, ``PASS: 6 runs``
+scan shift                      ``SCAN PASS 4 chains`` (4,275), ``SCAN PASS 8 chains`` (49,660)
+equivalence                     tile 6_final.v equals the RTL (9 s), ECO top 6_final.v equals the
+                                patched RTL (42 s)
+hand-off views                  960 pins at the tile, 242 at the top; SPEF with all 18,013 and
+                                98,398 nets
+============================== =========================================================================
+
+As in release 1.0, the withdrawn-shape check ran before the hand-off views
+existed; run again in the same clone afterwards (``make
+check-withdrawn``, outside the one call) it read 97 files with no finding.
+
 Release 1.0
 ===========
 

@@ -96,3 +96,5 @@ flow_gate_1,2026-12-26,7395eb4,lpm_tile,flow_check,,,,,0,,,"supply and macro cou
 flow_gate_2,2026-12-26,f302382,lpm_cluster,flow_check,,,,,0,,,"the same on the top's 6_final of the release build (DEF 242fe1cc): the 880 VDD vias inside u_tile5's outline removed give unconnected_supply 1 (the grid check names u_tile5) and check_flow exit 1"
 release11_try1,2026-12-26,f302382,lpm_cluster,signoff,,,,,,,,"make signoff from a clean clone under /var/cache, stopped by hand 40 minutes in: the tile's sign-off gave SIGNOFF PASS with 28 checks, lock not applicable (no lock folder beside the clone), and the build rebuilt the tile (d7f06122), the top (242fe1cc) and the ECO top (75e11447) with 0 unconnected supply pins and 0 illegal macros; run again from a clone beside the lock"
 tile_signoff_12,2026-12-26,f302382,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"release run of 1.1, clean clone, --release at six jobs beside the top's build and ECO: SIGNOFF PASS, 29 checks, record 18 of 18; IR 0.59%, 41.56 mW; mutants 29 of 30 and 18 of 20 control; final DEF d7f06122"
+top_eco_release_1,2026-12-27,f302382,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477,"release run of 1.1, clean clone, ECO configuration with --release at twelve jobs beside the own checks: SIGNOFF PASS, 31 checks, record 23 of 23, goals 10 of 10 (schedule 1,997, shared 1,998), frozen 7 of 7 (701 added, 40 removed, 0 moved); IR 1.22% VDD, 1.58% VSS; 402.55 mW; mutants 28 of 30, 18 of 20; ECO DEF 75e11447; 12,647 s; make signoff exit 0 after 15,122 s"
+top_eco_own_release_1,2026-12-27,f302382,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"own checks in the release run of 1.1: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0 / +7.4; SLVT 13.04%; floorplan and scan 0 failures; scan shift 4 and 8 chains; four-state 2 and random-start 6 runs; withdrawn shape 83 files, 97 with the views (make check-withdrawn after); equivalence tile 9 s, ECO top 42 s; views pass"

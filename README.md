@@ -19,37 +19,37 @@ The picture is the routed top of run top_route_12, the layout released in 1.0.
 Figures come from the runs named in each cell; `runs/runs.csv` lists every
 run with its commit, and the run records in `runs/` hold the report lines.
 
-| Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`) |
+| Target | Specification | Tile (`lpm_tile`) | Top (`lpm_cluster`, release 1.1 ECO) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | **SIGNOFF PASS** (tile_signoff_11, release 1.0) | **SIGNOFF PASS** (top_signoff_8, release 1.0) |
-| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_11); shift +1,944.2 ps (flow, one corner a session) | +3.2 ps (top_signoff_8); shift +1,765.6 ps |
-| Hold at SS and FF | >= 0 | +4.0 ps at FF (tile_signoff_11) | +8.6 ps at FF, +20.6 ps at SS (top_signoff_8) |
-| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met (slack and clocks checks pass, top_signoff_8) |
-| Static IR drop | 1.0% tile, 2.0% top | 0.54% VDD, 0.59% VSS (tile_signoff_11) | 1.22% VDD, 1.58% VSS (top_signoff_8) |
-| Power at the workload | (figure) | 41.6 mW (tile_signoff_11) | 402.3 mW (top_signoff_8) |
-| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_11) | 457,810 um2 (goal met, top_signoff_8) |
-| SLVT share | <= 25% of cells | 0.00% (0 of 16,774 cells, release 1.0) | 12.73% (11,939 of 93,816 cells, release 1.0) |
-| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_11) | pass (top_signoff_8) |
-| Antennas | checked by the sign-off command | not applicable: "the kit has no antenna rules" (tile_signoff_11) | not applicable, same reason (top_signoff_8) |
-| Flat timing across the hierarchy | >= 0 | | +13.9 ps setup at SS, +6.6 ps hold at FF; shift +839.7 ps setup (release 1.0) |
-| One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, top_signoff_8) | |
-| Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (bench `workload`, top_signoff_8) | |
-| Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_signoff_8) | |
-| Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 85 files, hand-off views and the top's merged GDS included (`make check-withdrawn` in the release clone) | |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile_signoff_11) | 27 of 30, 19 of 20 (top_signoff_8); 28 of 30 on the later banks vectors (top_function_1, commit fd44e5a) |
-| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,269 synthesized, 93,816 placed (top_signoff_8) |
+| Sign-off verdict | SIGNOFF PASS at both levels | **SIGNOFF PASS** (tile_signoff_12) | **SIGNOFF PASS** (top_eco_release_1) |
+| Setup at SS, 709 ps, 5% OCV | >= 0 | +3.4 ps (tile_signoff_12); shift +1,962.9 ps | +3.0 ps (top_eco_release_1); shift +1,763.9 ps |
+| Hold at SS and FF | >= 0 | +4.0 ps at FF, +15.1 ps at SS (tile_signoff_12) | +8.6 ps at FF, +20.6 ps at SS (top_eco_release_1) |
+| Port budgets, port registers near the mean arrival | met at the top | tile budgets 532 ps | met (slack and clocks checks pass, top_eco_release_1) |
+| Static IR drop | 1.0% tile, 2.0% top | 0.59% at the worse rail (tile_signoff_12) | 1.22% VDD, 1.58% VSS (top_eco_release_1) |
+| Power at the workload | (figure) | 41.6 mW (tile_signoff_12) | 402.6 mW (top_eco_release_1) |
+| Die area, outline fixed at RTL freeze | tile 13,243 um2, top 457,810 um2 | 13,243 um2 (goal met, tile_signoff_12) | 457,810 um2 (goal met, top_eco_release_1) |
+| SLVT share | <= 25% of cells | 0.00% (0 of 16,774 cells) | 13.04% (12,320 of 94,477 cells, top_eco_own_release_1) |
+| DRC and LVS | no fault beyond a stock block's | pass (tile_signoff_12) | pass (top_eco_release_1) |
+| Antennas | checked by the sign-off command | not applicable: "the kit has no antenna rules" (tile_signoff_12) | not applicable, same reason (top_eco_release_1) |
+| Flat timing across the hierarchy | >= 0 | | +3.2 ps setup at SS, +7.4 ps hold at FF; shift +836.1 ps setup (top_eco_own_release_1) |
+| One level of the walk | <= 8 cycles | 8 cycles (bench `workload`, top_eco_release_1) | |
+| Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (`workload`); `schedule` 1,997, its second phase 1,998 (top_eco_release_1) | |
+| Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_eco_release_1) | |
+| Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 97 files, hand-off views and the merged top GDS included (`make check-withdrawn` in the release clone) | |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile_signoff_12) | 28 of 30, 18 of 20 on the patched RTL (top_eco_release_1) |
+| Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,428 synthesized, 94,477 placed (top_eco_release_1) |
 
-The figures come from release 1.0, commit 95c6124: one `make signoff`
+The figures come from release 1.1, commit f302382: one `make signoff`
 from a clean clone with an empty build folder, in which the tile's whole
-sign-off (run tile_signoff_11), the top's (run top_signoff_8) and the
-project's own checks ran (the record *Release 1.0*). Both layouts came out
-with the checksums of their earlier builds, the top's being that of run
-top_route_12, and every main figure of both sign-off runs lies within the
-sign-off command's bounds of `runs/signoff.csv`, which runs tile_signoff_9
-and top_signoff_7 recorded on the same layouts. The RTL is frozen at
+sign-off (run tile_signoff_12), the ECO top's (run top_eco_release_1) and
+the project's own checks (run top_eco_own_release_1) ran (the record
+*Release 1.1*). The three layouts came out with the DEF checksums of their
+earlier builds, and every main figure of both sign-off runs lies within
+the sign-off command's bounds of `runs/signoff.csv`. The RTL is frozen at
 commit 12a55bf, with two later changes: the tiles' scan chains joined in
 the top's RTL, and the registered `key_ready` and `result_valid` that
-removed the reset's feed-through (the record *RTL freeze*).
+removed the reset's feed-through (the record *RTL freeze*); release 1.1's
+RTL changes are the patches in `eco/`.
 
 ## Release 1.0
 
@@ -60,12 +60,17 @@ in `signoff/pending`. The commits after it add a testbench case, run
 records, the README and a failing exit to the top's ECO stage, and leave
 both layouts as they were.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 changes the lane that a key word joins: the admitting lane
-whose queue held the fewest words a cycle earlier, in place of the first
-in lane order (Interface document, section Frame table and masks). It is
-a functional ECO on release 1.0's routed top, and is not yet released.
+Release 1.1 is commit f302382. It changes the lane that a key word joins:
+the admitting lane whose queue held the fewest words a cycle earlier, in
+place of the first in lane order (Interface document, section Frame table
+and masks). It is a functional ECO on release 1.0's routed top. `make
+signoff` from a clean clone of f302382 gave SIGNOFF PASS for the tile
+(tile_signoff_12) and the ECO top (top_eco_release_1) with the release
+bars, every own check passed (top_eco_own_release_1), and make exited 0
+after 15,122 s (the record *Release 1.1*). Nothing stands in
+`signoff/pending`. The commits after it add run records and the README.
 
 - The frozen RTL, model, testbench and layout scripts stay as they are, so
   `make` still rebuilds release 1.0, whose top sign-off is `make
@@ -107,14 +112,6 @@ a functional ECO on release 1.0's routed top, and is not yet released.
   resized). It ran with `--record` rather than the release bars, so that
   `runs/signoff.csv` holds the ECO top's main figures, which the release
   bars compare.
-- Open before release 1.1: the release run, one `make signoff` from a
-  clean clone of commit f302382, started at 20:47 UTC on 2026-12-26. By
-  22:00 the tile's sign-off had given SIGNOFF PASS with the release bars
-  (29 checks, run tile_signoff_12), the three layouts had come out with
-  the DEF checksums of their earlier builds (the ECO top's 75e11447, as
-  in top_eco_14), and every own check on the ECO top had passed with the
-  figures of top_eco_own_14; the ECO top's whole sign-off was still
-  running.
 - On the patched RTL a control mutant survives that release 1.0's sample
   did not draw: `lpm_tile_config.sv:71`, bit 1 of a tile's beat count
   inverted on the branch that holds the count while `cfg_valid` is low
@@ -140,8 +137,7 @@ a functional ECO on release 1.0's routed top, and is not yet released.
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
   run reads 1,678 results per 1,000 clocks (top_signoff_8): above the 844
-  floor, below L/2. Release 1.1 changes this (1,997 on its RTL), and is
-  not yet signed off.
+  floor, below L/2. Release 1.1 changes this (1,997, top_eco_release_1).
 - A word offered in the cycle in which `rst_n` first falls is not taken by
   the edge registers, and the hub's reset would drop it anyway, so no
   bench check can tell the two apart at the ports. A mutant that removes
