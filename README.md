@@ -172,7 +172,8 @@ each level's final database to no router violation, no unrouted net, no
 supply pin that the power grid does not reach from the level's supply
 ports and no illegal macro (unplaced, turned off the rows' orientations,
 overlapping another or outside the core). A missing router report stops
-the final stage, and a count that cannot be made fails the check. Then
+the final stage, and a count that cannot be made fails the check (the
+record *Flow check*). Then
 come the sign-off command's early check of each placed level, the
 floorplan, scan-chain, feed-point and withdrawn-shape checks, and
 equivalence of each level's routed netlist with the RTL.
