@@ -87,7 +87,7 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb $(COMMON_SETUP) flow/common/route
 final-tile: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.func.summary $(TILE_DIR)/6_final.shift.summary
 gds-tile: $(TILE_DIR)/6_final.gds
 
-$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(COMMON_SETUP) flow/common/final.tcl constraints/$(TILE).func.sdc
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(COMMON_SETUP) flow/common/final.tcl flow/common/integrity.tcl constraints/$(TILE).func.sdc
 	LEVEL=$(TILE) BUILD_DIR=$(TILE_DIR) $(PNR) $(PNR_FLAGS) -log $(TILE_DIR)/6_final.log flow/common/final.tcl
 	$(MAKE) --no-print-directory picture LEVEL=$(TILE) STAGE=6_final
 

@@ -64,7 +64,7 @@ $(ECO_DIR)/5_4_function.odb: $(ECO_DIR)/5_release.odb $(ECO_DIR)/patch.tcl flow/
     $(CLUSTER_SETUP) $(CLUSTER_VIEWS) constraints/$(TOP).func.sdc
 	LEVEL=$(TOP) BUILD_DIR=$(ECO_DIR) $(PNR) $(PNR_FLAGS) -log $(ECO_DIR)/5_4_function.log flow/$(TOP)/function_eco.tcl
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_4_function.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/common/final.tcl \
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_4_function.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/common/final.tcl flow/common/integrity.tcl \
     constraints/$(TOP).func.sdc
 	ROUTED_STAGE=5_4_function LEVEL=$(TOP) BUILD_DIR=$(ECO_DIR) $(PNR) $(PNR_FLAGS) -log $(ECO_DIR)/6_final.log \
 	  flow/common/final.tcl

@@ -3,7 +3,7 @@
 # counts and returns the count, or an empty string when its check cannot run.
 
 # area of the rectangle (x1 y1 x2 y2) that lies inside a rectilinear polygon,
-# given as its list of points, by horizontal slabs between its vertices
+# given as its list of {x y} points, by horizontal slabs between its vertices
 proc area_inside {points x1 y1 x2 y2} {
     set edges {}
     set ys {}
@@ -33,12 +33,6 @@ proc area_inside {points x1 y1 x2 y2} {
     return $area
 }
 
-proc polygon_points {polygon} {
-    lmap point [$polygon getPoints] {
-        if {[llength $point] == 2} { set point } else { list [$point getX] [$point getY] }
-    }
-}
-
 # A macro (a memory or a hardened block) is legal when it is placed, in one of
 # the rows' orientations or their mirror images (R0, MX, MY, R180), with its
 # origin on the manufacturing grid, wholly inside the core, and clear of every
@@ -48,7 +42,7 @@ proc illegal_macros {} {
     set block [ord::get_db_block]
     set grid [[ord::get_db_tech] getManufacturingGrid]
     if {$grid <= 0} { set grid 1 }
-    set core [polygon_points [$block getCoreAreaPolygon]]
+    set core [[$block getCoreAreaPolygon] getPoints]
     if {[llength $core] < 4} {
         puts "illegal macros: the core has no outline"
         return ""

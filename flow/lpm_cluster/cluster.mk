@@ -87,7 +87,7 @@ $(CLUSTER_DIR)/5_3_eco.odb: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_SETUP) $(CLUSTE
     constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 	LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/5_3_eco.log flow/$(TOP)/eco.tcl
 
-$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_3_eco.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/common/final.tcl \
+$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_DIR)/5_3_eco.odb $(CLUSTER_SETUP) $(CLUSTER_VIEWS) flow/common/final.tcl flow/common/integrity.tcl \
     constraints/$(TOP).func.sdc
 	ROUTED_STAGE=5_3_eco LEVEL=$(TOP) BUILD_DIR=$(CLUSTER_DIR) $(PNR) $(PNR_FLAGS) -log $(CLUSTER_DIR)/6_final.log flow/common/final.tcl
 	$(MAKE) --no-print-directory cluster-picture STAGE=6_final

@@ -70,7 +70,9 @@ signoff` from a clean clone of f302382 gave SIGNOFF PASS for the tile
 (tile_signoff_12) and the ECO top (top_eco_release_1) with the release
 bars, every own check passed (top_eco_own_release_1), and make exited 0
 after 15,122 s (the record *Release 1.1*). Nothing stands in
-`signoff/pending`. The commits after it add run records and the README.
+`signoff/pending`. The commits after it add run records and the README,
+make each level's final stage depend on the flow check's script, and drop
+an unused branch from that script; the layouts are unchanged.
 
 - The frozen RTL, model, testbench and layout scripts stay as they are, so
   `make` still rebuilds release 1.0, whose top sign-off is `make
