@@ -129,12 +129,12 @@ an unused branch from that script; the layouts are unchanged.
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an
-  empty HOME at commit f302382 in 37.5 minutes (2,253 s), at the lowest
-  CPU priority beside the first 40 minutes of a release run (the tile's
-  sign-off and the top's build). The top's flow took 31 minutes of it,
-  from synthesis to its per-mode timing (12.5 in its detailed route, 2.5
-  in the ECO stage), so the specification's aim of 30 minutes is still
-  missed.
+  empty HOME at commit 4b6029f in 37.6 minutes (2,256 s), alone on the
+  build machine, and at f302382 in 2,253 s at the lowest CPU priority
+  beside a release build. The top's flow took 31 minutes of the f302382
+  run, from synthesis to its per-mode timing (12.5 in its detailed route,
+  2.5 in the ECO stage), so the specification's aim of 30 minutes is
+  still missed.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
