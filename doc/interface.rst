@@ -49,8 +49,8 @@ Bits        Field     Meaning
 
 A configuration packet is a beat with both words valid and table 15 in
 word 0. Word 1 of a packet is its payload, and its table and tag fields
-are not read. The packet's tag is word 0's. A word of table 15 in any other position is a lookup of a table that
-no lane admits.
+are not read. The packet's tag is word 0's. A word of table 15 in any
+other position is a lookup of a table that no lane admits.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -319,9 +319,8 @@ counter equals e. For destination tile d, bits 4d+2:4d name the source
 tile whose context it takes, and bit 4d+3 lets it take a new key. Every
 entry must send each continuing context to exactly one destination. A lane
 whose mask is not 0 must have a key bit in at least one of its entries.
-Bit t
-of a mask lets the lane take lookups of table t. A lane whose mask is 0
-forwards no valid context.
+Bit t of a mask lets the lane take lookups of table t. A lane whose mask
+is 0 forwards no valid context.
 
 Keys are queued by lane. Words are taken from the port into an intake
 buffer in order, and the two oldest words in the buffer may join queues in
