@@ -1,3 +1,66 @@
+Release 1.1, made again at 6c9cc29
+==================================
+
+Commit 6c9cc29 holds the flow check's scripts in their final form (the
+record *Flow check*): after f302382 only the check's final-stage
+dependencies and an unused branch changed, with run records and the
+README. ``make signoff`` was run at that commit from a clean clone beside
+the locked limits, with an empty build folder, on a replaced build
+machine. It ran from 02:41:26 to 06:19:01 on 2026-12-27 (13,055 s, 3 h
+38 min), and make exited 0. ``signoff/pending`` was empty. CI ran beside
+it from 03:19 to 03:52.
+
+The tile's final DEF (sha256 d7f06122), release 1.0's top (242fe1cc) and
+the ECO top (75e11447) came out as in release 1.1, and each final stage
+wrote ``unconnected_supply 0`` and ``illegal_macros 0``.
+
+The tile (run tile_signoff_13, 431 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 427 s
+    PASS  ir           2 of 2 items passed, 431 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO top (run top_eco_release_2, 10,975 s)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 847 s
+    PASS  slack        36 of 36 items passed, 4026 s
+    PASS  ir           2 of 2 items passed, 9146 s
+    PASS  routing      6 of 6 items passed, 10975 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lpm_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every main figure equals release 1.1's: tile setup +3.4 ps at SS, hold
++4.0 ps at FF, IR drop 0.54% VDD and 0.59% VSS, 41.56 mW, mutants 29 of
+30 and 18 of 20 control; ECO top setup +3.0 ps at SS, hold +8.6 ps at FF
+(+20.6 ps at SS), IR drop 1.2187% VDD and 1.5806% VSS, 402.55 mW, 94,477
+cells placed, [frozen] 701 added, 40 removed, none moved or resized,
+4,726 nets rerouted, bench ``schedule`` 1,997 and its second phase 1,998,
+mutants 28 of 30 and 18 of 20 control, with the same survivors.
+
+The own checks (run top_eco_own_release_2) all passed with release 1.1's
+figures: flat timing func SS +3.2 / +10.3 ps, func FF +165.8 / +7.4 ps,
+shift SS +836.1 / +10.3 ps, shift FF +1,736.0 / +7.4 ps, 0 failing
+endpoints; SLVT share tile 0.00%, ECO top 13.04% (12,320 of 94,477);
+``check_floorplan: 0 failures`` and ``check_floorplan_top: 0 failures``
+with every scan cell in a chain; ``SCAN PASS 4 chains`` and ``SCAN PASS
+8 chains``; four-state ``PASS: 2 runs`` and random-start ``PASS: 6
+runs``; equivalence of the tile's routed netlist with the RTL (7 s) and
+of the ECO top's with the patched RTL (27 s); the view check at both
+levels (960 and 242 pins, 18,013 and 98,398 SPEF nets);
+``check_withdrawn: 83 files, 0 findings`` in the call, and 97 files with
+no finding when run again in the clone afterwards.
+
+Each level's timing views are written in a session of their own per
+corner. In this build the tile's fast view gives clock-to-output arcs
+from 122.6 ps and its slow view from 215.1 ps (smallest rising-edge
+``cell_rise`` value in each file), so the fast view does not carry the
+slow corner's delays.
+
 Release 1.1
 ===========
 

@@ -98,3 +98,6 @@ release11_try1,2026-12-26,f302382,lpm_cluster,signoff,,,,,,,,"make signoff from 
 tile_signoff_12,2026-12-26,f302382,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"release run of 1.1, clean clone, --release at six jobs beside the top's build and ECO: SIGNOFF PASS, 29 checks, record 18 of 18; IR 0.59%, 41.56 mW; mutants 29 of 30 and 18 of 20 control; final DEF d7f06122"
 top_eco_release_1,2026-12-27,f302382,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477,"release run of 1.1, clean clone, ECO configuration with --release at twelve jobs beside the own checks: SIGNOFF PASS, 31 checks, record 23 of 23, goals 10 of 10 (schedule 1,997, shared 1,998), frozen 7 of 7 (701 added, 40 removed, 0 moved); IR 1.22% VDD, 1.58% VSS; 402.55 mW; mutants 28 of 30, 18 of 20; ECO DEF 75e11447; 12,647 s; make signoff exit 0 after 15,122 s"
 top_eco_own_release_1,2026-12-27,f302382,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"own checks in the release run of 1.1: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0 / +7.4; SLVT 13.04%; floorplan and scan 0 failures; scan shift 4 and 8 chains; four-state 2 and random-start 6 runs; withdrawn shape 83 files, 97 with the views (make check-withdrawn after); equivalence tile 9 s, ECO top 42 s; views pass"
+tile_signoff_13,2026-12-27,6c9cc29,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"make signoff again at 6c9cc29 (the flow check's final scripts), clean clone beside the lock, replaced build machine, --release at six jobs beside the top's build and ECO: SIGNOFF PASS, 29 checks, record 18 of 18; IR 0.54% VDD, 0.59% VSS; 41.56 mW; mutants 29 of 30 and 18 of 20 control; final DEF d7f06122 as in release 1.1"
+top_eco_release_2,2026-12-27,6c9cc29,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477,"make signoff again at 6c9cc29, ECO configuration with --release at twelve jobs beside the own checks: SIGNOFF PASS, 31 checks, record 23 of 23, goals 10 of 10 (schedule 1,997, shared 1,998), frozen 7 of 7 (701 added, 40 removed, 0 moved); IR 1.22% VDD, 1.58% VSS; 402.55 mW; mutants 28 of 30, 18 of 20; DEFs 242fe1cc and 75e11447 as in release 1.1; 10,975 s; make signoff exit 0 after 13,055 s"
+top_eco_own_release_2,2026-12-27,6c9cc29,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"own checks in the make signoff run at 6c9cc29: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0 / +7.4; SLVT 13.04%; floorplan and scan 0 failures; scan shift 4 and 8 chains; four-state 2 and random-start 6 runs; withdrawn shape 83 files, 97 with the views (make check-withdrawn after); equivalence tile 7 s, ECO top 27 s; views pass"

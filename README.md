@@ -45,7 +45,10 @@ sign-off (run tile_signoff_12), the ECO top's (run top_eco_release_1) and
 the project's own checks (run top_eco_own_release_1) ran (the record
 *Release 1.1*). The three layouts came out with the DEF checksums of their
 earlier builds, and every main figure of both sign-off runs lies within
-the sign-off command's bounds of `runs/signoff.csv`. The RTL is frozen at
+the sign-off command's bounds of `runs/signoff.csv`. `make signoff` at
+commit 6c9cc29, on a replaced build machine, gave the same verdicts, DEF
+checksums and figures (runs tile_signoff_13, top_eco_release_2 and
+top_eco_own_release_2; the record *Release 1.1, made again at 6c9cc29*). The RTL is frozen at
 commit 12a55bf, with two later changes: the tiles' scan chains joined in
 the top's RTL, and the registered `key_ready` and `result_valid` that
 removed the reset's feed-through (the record *RTL freeze*); release 1.1's
@@ -72,7 +75,10 @@ bars, every own check passed (top_eco_own_release_1), and make exited 0
 after 15,122 s (the record *Release 1.1*). Nothing stands in
 `signoff/pending`. The commits after it add run records and the README,
 make each level's final stage depend on the flow check's script, and drop
-an unused branch from that script; the layouts are unchanged.
+an unused branch from that script; the layouts are unchanged. `make
+signoff` from a clean clone of 6c9cc29, the last of those script
+changes, gave SIGNOFF PASS at both levels with the release bars, every
+own check passed, and make exited 0 after 13,055 s.
 
 - The frozen RTL, model, testbench and layout scripts stay as they are, so
   `make` still rebuilds release 1.0, whose top sign-off is `make
@@ -129,12 +135,12 @@ an unused branch from that script; the layouts are unchanged.
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an
-  empty HOME at commit 4b6029f in 37.6 minutes (2,256 s), alone on the
-  build machine, and at f302382 in 2,253 s at the lowest CPU priority
-  beside a release build. The top's flow took 31 minutes of the f302382
-  run, from synthesis to its per-mode timing (12.5 in its detailed route,
-  2.5 in the ECO stage), so the specification's aim of 30 minutes is
-  still missed.
+  empty HOME at commit e828e86 in 32.4 minutes (1,945 s) on a replaced
+  build machine, beside the top's sign-off in a release run, and at
+  4b6029f in 37.6 minutes (2,256 s) alone on the earlier machine. The
+  top's flow took 31 minutes of the f302382 run, from synthesis to its
+  per-mode timing (12.5 in its detailed route, 2.5 in the ECO stage), so
+  the specification's aim of 30 minutes is still missed.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
