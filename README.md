@@ -45,14 +45,16 @@ sign-off (run tile_signoff_12), the ECO top's (run top_eco_release_1) and
 the project's own checks (run top_eco_own_release_1) ran (the record
 *Release 1.1*). The three layouts came out with the DEF checksums of their
 earlier builds, and every main figure of both sign-off runs lies within
-the sign-off command's bounds of `runs/signoff.csv`. `make signoff` at
-commit 6c9cc29, on a replaced build machine, gave the same verdicts, DEF
-checksums and figures (runs tile_signoff_13, top_eco_release_2 and
-top_eco_own_release_2; the record *Release 1.1, made again at 6c9cc29*). The RTL is frozen at
-commit 12a55bf, with two later changes: the tiles' scan chains joined in
-the top's RTL, and the registered `key_ready` and `result_valid` that
-removed the reset's feed-through (the record *RTL freeze*); release 1.1's
-RTL changes are the patches in `eco/`.
+the sign-off command's bounds of `runs/signoff.csv`. `make signoff` from
+a clean clone of 6c9cc29, the flow check's last script change, on a
+replaced build machine, exited 0 after 13,055 s with the same verdicts,
+DEF checksums and figures (runs tile_signoff_13, top_eco_release_2 and
+top_eco_own_release_2; the record *Release 1.1, made again at
+6c9cc29*). The RTL is frozen at commit 12a55bf, with two later changes:
+the tiles' scan chains joined in the top's RTL, and the registered
+`key_ready` and `result_valid` that removed the reset's feed-through (the
+record *RTL freeze*); release 1.1's RTL changes are the patches in
+`eco/`.
 
 ## Release 1.0
 
@@ -75,10 +77,7 @@ bars, every own check passed (top_eco_own_release_1), and make exited 0
 after 15,122 s (the record *Release 1.1*). Nothing stands in
 `signoff/pending`. The commits after it add run records and the README,
 make each level's final stage depend on the flow check's script, and drop
-an unused branch from that script; the layouts are unchanged. `make
-signoff` from a clean clone of 6c9cc29, the last of those script
-changes, gave SIGNOFF PASS at both levels with the release bars, every
-own check passed, and make exited 0 after 13,055 s.
+an unused branch from that script; the layouts are unchanged.
 
 - The frozen RTL, model, testbench and layout scripts stay as they are, so
   `make` still rebuilds release 1.0, whose top sign-off is `make
