@@ -134,12 +134,12 @@ an unused branch from that script; the layouts are unchanged.
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an
-  empty HOME at commit e828e86 in 32.4 minutes (1,945 s) on a replaced
-  build machine, beside the top's sign-off in a release run, and at
-  4b6029f in 37.6 minutes (2,256 s) alone on the earlier machine. The
-  top's flow took 31 minutes of the f302382 run, from synthesis to its
-  per-mode timing (12.5 in its detailed route, 2.5 in the ECO stage), so
-  the specification's aim of 30 minutes is still missed.
+  empty HOME at commit 3bbea20 in 34.1 minutes (2,048 s), alone on a
+  replaced build machine, and at e828e86 in 32.4 minutes (1,945 s) beside
+  the top's sign-off in a release run. The top's flow took 31 minutes of
+  the f302382 run, from synthesis to its per-mode timing (12.5 in its
+  detailed route, 2.5 in the ECO stage), so the specification's aim of 30
+  minutes is still missed.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
