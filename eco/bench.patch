@@ -1,10 +1,10 @@
 diff --git a/tb/lpm_cluster_tb.sv b/tb/lpm_cluster_tb.sv
-index b740607..fd02aa8 100644
+index 62edb57..d38c7fe 100644
 --- a/tb/lpm_cluster_tb.sv
 +++ b/tb/lpm_cluster_tb.sv
-@@ -131,6 +131,23 @@ module lpm_cluster_tb;
-   int outstanding = 0;
-   longint last_take = 0;
+@@ -137,6 +137,23 @@ module lpm_cluster_tb;
+   bit response_late [MAX_REQUESTS];
+   int packet_order [$];
  
 +  // lanes that a lookup word may join, from the mask writes taken since the
 +  // last reset (Interface, Frame table and masks): the lanes whose mask admits
@@ -26,7 +26,7 @@ index b740607..fd02aa8 100644
    // result log for throughput
    longint result_cycle [MAX_RESULTS];
    int result_total = 0;
-@@ -230,13 +247,44 @@ module lpm_cluster_tb;
+@@ -238,13 +255,44 @@ module lpm_cluster_tb;
      return int'(request_expect[request][31:29]);
    endfunction
  
@@ -72,7 +72,7 @@ index b740607..fd02aa8 100644
      by_tag[tag].push_back(request);
      if (request_lane(request) < 4)
        by_lane[request_lane(request)].push_back(request);
-@@ -258,6 +306,34 @@ module lpm_cluster_tb;
+@@ -268,6 +316,34 @@ module lpm_cluster_tb;
      return text;
    endfunction
  
@@ -104,26 +104,26 @@ index b740607..fd02aa8 100644
 +    end
 +  endfunction
 +
-   function automatic void take_result(logic [28:0] word, int position);
-     logic [11:0] tag;
-     int request;
-@@ -294,6 +370,7 @@ module lpm_cluster_tb;
+   // A response stays one cycle in the staging register, where it takes one of
+   // the two placement slots, and it leaves at the latest when the lookups
+   // placed in that cycle retire (Specification, Response queue). Words taken
+@@ -332,6 +408,7 @@ module lpm_cluster_tb;
          void'(by_lane[lane].pop_front());
      end
  
 +    check_lane_runs(request);
+     if (!request_packet[request])
+       check_response_first(request);
      request_state[request] = DONE;
-     request_done[request] = cycle;
-     outstanding--;
-@@ -316,6 +393,7 @@ module lpm_cluster_tb;
-       by_tag[t].delete();
+@@ -357,6 +434,7 @@ module lpm_cluster_tb;
      foreach (by_lane[l])
        by_lane[l].delete();
+     packet_order.delete();
 +    clear_runs();
      outstanding = 0;
      return dropped;
    endfunction
-@@ -362,9 +440,10 @@ module lpm_cluster_tb;
+@@ -403,9 +481,10 @@ module lpm_cluster_tb;
      if (took) begin
        last_take = cycle;
        taken_since_reset = 1'b1;
@@ -135,7 +135,7 @@ index b740607..fd02aa8 100644
      end
  
      if (rst_n !== 1'b1) begin
-@@ -389,6 +468,7 @@ module lpm_cluster_tb;
+@@ -430,6 +509,7 @@ module lpm_cluster_tb;
        end
        low_edges++;
        high_edges = 0;
@@ -143,7 +143,7 @@ index b740607..fd02aa8 100644
        taken_since_reset = 1'b0;
      end else begin
        if (low_edges > 0) begin
-@@ -766,21 +846,44 @@ module lpm_cluster_tb;
+@@ -807,21 +887,44 @@ module lpm_cluster_tb;
        fail($sformatf("workload: %0d lookups per 1000 clocks is below 844", rate));
    endtask
  
@@ -195,7 +195,7 @@ index b740607..fd02aa8 100644
    endtask
  
    // minimum reset, with the first beat of the loaded phase offered while
-@@ -911,6 +1014,8 @@ module lpm_cluster_tb;
+@@ -952,6 +1055,8 @@ module lpm_cluster_tb;
      case_name = test_name;
      if (test_name == "stalls")
        case_name = "workload";
@@ -204,7 +204,7 @@ index b740607..fd02aa8 100644
      if (test_name == "reset") begin
        phases = 2;
        ports_case = "reset_ports";
-@@ -932,6 +1037,7 @@ module lpm_cluster_tb;
+@@ -973,6 +1078,7 @@ module lpm_cluster_tb;
      $display("%s: case %s, %0d phases, port schedule %s, seed %0d, period %0.3f ns", test_name, case_name, phases,
               ports_case == "" ? "none" : ports_case, seed, period_ns);
  
@@ -212,7 +212,7 @@ index b740607..fd02aa8 100644
      // minimum reset, with the first beat offered from the cycle after it
      apply_reset(RESET_CYCLES);
  
-@@ -939,7 +1045,7 @@ module lpm_cluster_tb;
+@@ -980,7 +1086,7 @@ module lpm_cluster_tb;
        "workload": run_workload();
        "all_tables": run_rate(844, 2000);
        "one_lane": run_rate(450, 505);

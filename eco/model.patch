@@ -1,5 +1,5 @@
 diff --git a/model/README.rst b/model/README.rst
-index e8da185..46cf9a3 100644
+index 9f9d9bd..6a80785 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -43,6 +43,20 @@ two layouts, as when a result value or node is unlinked and written again
@@ -29,11 +29,11 @@ index e8da185..46cf9a3 100644
                                        one word in ten names one of them
 +(phase 1)     2,643  4,001    319     after a reset, eight random tables each admitted by two
 +                                      lanes, both key words valid every cycle
- ecc           1,331  1,626    189     planted single and double errors and a misroute on trie
-                                       and result nodes, log captures, reads and clears
- config        2,563  3,079    391     live node rewrites, a fence before result reuse, mask and
+ ecc           4,470  7,891    189     planted single and double errors and a misroute on trie
+                                       and result nodes, log captures, reads and clears, then
+                                       six log reads each taken while all four lanes place
 diff --git a/model/generate.py b/model/generate.py
-index 0873a6a..727eb06 100644
+index ea0c0ae..de8032b 100644
 --- a/model/generate.py
 +++ b/model/generate.py
 @@ -36,8 +36,12 @@ Bits        Field
@@ -51,7 +51,7 @@ index 0873a6a..727eb06 100644
  
  A request that may give one of several results has one line for each. A
  file that holds such a request has 9 hex digits on every line, and the
-@@ -708,7 +712,9 @@ def case_schedule():
+@@ -733,7 +737,9 @@ def case_schedule():
      case = Case("schedule", 17, "Ring orders that differ by lane, so new keys enter at tiles 0, 3, 5 "
                  "and 6, with tables split over the lanes and tables 13 and 14 admitted by none: "
                  "2,000 lookups balanced over the lanes and 222 (one in ten) of the unadmitted "
@@ -62,7 +62,7 @@ index 0873a6a..727eb06 100644
      rng = case.rng
      orders = []
      for first in (0, 3, 5, 6):
-@@ -738,9 +744,45 @@ def case_schedule():
+@@ -763,9 +769,45 @@ def case_schedule():
          rng.shuffle(words)
          requests.extend(words)
      case.lookups(requests)

@@ -658,6 +658,31 @@ def split_tables(lanes=LANES, tables=range(TABLES)):
     return {lane: [t for t in tables if t % lanes == lane] for lane in range(lanes)}
 
 
+def saturated_reads(case, lane_word, reads, runs=(200, 205, 210, 215, 220, 225)):
+    """Log reads taken while all four lanes place, one a round.
+
+    lane_word(lane) gives a (table, key) that only that lane admits, and
+    reads is a list of (tile, lane, field) of captured logs. Each round starts
+    from a fence, so the rings are empty. Sixteen words of lanes 0 and 1 come
+    first and then sixteen of lanes 2 and 3, then groups that give every lane
+    one word, five more groups each round so that each read meets the turn
+    pattern at another time, then the read and forty more groups, whose words
+    are placed in the cycles after the read's response is staged.
+    """
+    rng = case.rng
+    for round_number, groups in enumerate(runs):
+        case.fence()
+        for pair in ((0, 1), (2, 3)):
+            case.lookups([lane_word(pair[k % 2]) for k in range(16)])
+        for count in (groups, 40):
+            for _ in range(count):
+                words = [lane_word(lane) for lane in range(LANES)]
+                rng.shuffle(words)
+                case.lookups(words)
+            if count == groups:
+                case.read(*reads[round_number % len(reads)])
+
+
 # cases
 
 def case_workload():
@@ -750,7 +775,8 @@ def pick_prefix(prefixes, shortest, exclude=()):
 
 def case_ecc():
     case = Case("ecc", 14, "Planted single and double errors and misroutes on trie and result nodes, "
-                "with log captures and reads of every field.")
+                "with log captures and reads of every field, then six log reads each taken while "
+                "all four lanes place.")
     rng = case.rng
     admitted = {lane: [lane, lane + 4] for lane in range(LANES)}
     tables = {}
@@ -884,6 +910,15 @@ def case_ecc():
     case.fence()
     for tile, lane in logs:
         case.read_all(tile, lane, [0, 1, 2, 3])
+
+    # log reads while every lane places, each response due before the results
+    # of the words taken after its packet
+    def lane_word(lane):
+        table = rng.choice(admitted[lane])
+        return table, make_key(rng, tables[table])
+
+    saturated_reads(case, lane_word, [(tile, lane, 0) for tile, lane in logs])
+    case.fence()
     return case
 
 

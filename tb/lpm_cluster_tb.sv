@@ -131,6 +131,12 @@ module lpm_cluster_tb;
   int outstanding = 0;
   longint last_take = 0;
 
+  // packets that answer (log reads and fences), in take order, until their
+  // responses have left and been checked against the lookups taken after them
+  bit request_packet [MAX_REQUESTS];
+  bit response_late [MAX_REQUESTS];
+  int packet_order [$];
+
   // result log for throughput
   longint result_cycle [MAX_RESULTS];
   int result_total = 0;
@@ -213,6 +219,8 @@ module lpm_cluster_tb;
           end
         end
         request_state[request_count] = PENDING;
+        request_packet[request_count] = beat_is_packet[b];
+        response_late[request_count] = 1'b0;
         beat_request[b][w] = request_count;
         request_count++;
       end
@@ -240,6 +248,8 @@ module lpm_cluster_tb;
     by_tag[tag].push_back(request);
     if (request_lane(request) < 4)
       by_lane[request_lane(request)].push_back(request);
+    if (request_packet[request])
+      packet_order.push_back(request);
     outstanding++;
   endfunction
 
@@ -256,6 +266,34 @@ module lpm_cluster_tb;
     for (int i = 1; i < request_choices[request]; i++)
       text = {text, " or ", describe(accepted[request_first[request] + i])};
     return text;
+  endfunction
+
+  // A response stays one cycle in the staging register, where it takes one of
+  // the two placement slots, and it leaves at the latest when the lookups
+  // placed in that cycle retire (Specification, Response queue). Words taken
+  // after the packet join their queues from that cycle on and are placed at
+  // least two cycles later, and every lookup takes the same time from
+  // placement to retirement, so the response leaves in an earlier cycle than
+  // the result of any lookup word taken after its packet. Responses leave in
+  // the order of their packets.
+  function automatic void check_response_first(int request);
+    while (packet_order.size() > 0 && request_state[packet_order[0]] != ISSUED &&
+           !(request_state[packet_order[0]] == DONE && request_done[packet_order[0]] == cycle))
+      void'(packet_order.pop_front());
+    foreach (packet_order[i]) begin
+      int packet_request;
+      packet_request = packet_order[i];
+      if (request_taken[packet_request] >= request_taken[request])
+        break;
+      if (!response_late[packet_request] &&
+          (request_state[packet_request] == ISSUED || request_done[packet_request] == cycle)) begin
+        // reported once for each response
+        response_late[packet_request] = 1'b1;
+        fail($sformatf("response to the packet with tag %03h, taken in cycle %0d, has not left before the result of tag %03h, taken after it in cycle %0d",
+                       request_expect[packet_request][26:15], request_taken[packet_request],
+                       request_expect[request][26:15], request_taken[request]));
+      end
+    end
   endfunction
 
   function automatic void take_result(logic [28:0] word, int position);
@@ -294,6 +332,8 @@ module lpm_cluster_tb;
         void'(by_lane[lane].pop_front());
     end
 
+    if (!request_packet[request])
+      check_response_first(request);
     request_state[request] = DONE;
     request_done[request] = cycle;
     outstanding--;
@@ -316,6 +356,7 @@ module lpm_cluster_tb;
       by_tag[t].delete();
     foreach (by_lane[l])
       by_lane[l].delete();
+    packet_order.delete();
     outstanding = 0;
     return dropped;
   endfunction
