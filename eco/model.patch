@@ -1,5 +1,5 @@
 diff --git a/model/README.rst b/model/README.rst
-index 9f9d9bd..6a80785 100644
+index ead6b09..0bada4e 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -43,6 +43,20 @@ two layouts, as when a result value or node is unlinked and written again

@@ -76,15 +76,17 @@ signoff` from a clean clone of f302382 gave SIGNOFF PASS for the tile
 bars, every own check passed (top_eco_own_release_1), and make exited 0
 after 15,122 s (the record *Release 1.1*). Nothing stands in
 `signoff/pending`. The commits after it add run records and the README,
-make each level's final stage depend on the flow check's script, and drop
-an unused branch from that script; the layouts are unchanged.
+make each level's final stage depend on the flow check's script, drop an
+unused branch from that script, and add a testbench check and vectors
+(section *Response slot* below); the layouts are unchanged.
 
-- The frozen RTL, model, testbench and layout scripts stay as they are, so
-  `make` still rebuilds release 1.0, whose top sign-off is `make
-  signoff-top-1.0`. The changes are the patches in `eco/`, which
-  `flow/eco.mk` applies to a copy under `build/eco/src`. The ECO
-  (`flow/lpm_cluster/function_eco.tcl`) synthesizes the patched RTL, finds
-  the logic that the released netlist lacks by random simulation
+- The frozen RTL and layout scripts stay as they are, so `make` still
+  rebuilds release 1.0, whose top sign-off is `make signoff-top-1.0`. The
+  model and testbench have gained tests since, and the ECO's patches of
+  them apply to the current files. The ECO's changes are the patches in
+  `eco/`, which `flow/eco.mk` applies to a copy under `build/eco/src`. The
+  ECO (`flow/lpm_cluster/function_eco.tcl`) synthesizes the patched RTL,
+  finds the logic that the released netlist lacks by random simulation
   (`scripts/eco_patch.py`), and places, repairs and routes it on the
   released database with every released cell kept where it was.
 - Function, on the patched copy (run top_eco_whole_1, commit 35a07b1):
@@ -131,15 +133,39 @@ an unused branch from that script; the layouts are unchanged.
   bench of its own at its ports. This is reasoned from the RTL, not
   proved.
 
+## Response slot
+
+The specification (section Response queue) has a response take one of the
+two placement slots of its staging cycle, so that it leaves at the latest
+when the lookups placed in that cycle retire. Since commit cfc66d3 the
+testbench fails when the result of a lookup word taken after a packet
+leaves in the cycle of the packet's response or before it, and the `ecc`
+case ends with six log reads, each taken while all four lanes place (the
+record *Response slot*). A placement that takes both slots of a staging
+cycle, as with the order test of `lpm_placement.sv:62` inverted or the
+limit of `lpm_placement.sv:86` held at two, then fails five of the six
+reads, on the released RTL and on release 1.1's patched RTL, in the
+simulator and in the sign-off command's bench (runs response_slot_1 and
+response_slot_4). The sign-off command's function checks on the files of
+cfc66d3 catch 29 of 30 mutants and 19 of 20 in control logic on the
+released top's RTL (response_slot_2 and CI) and 29 of 30 on the patched
+RTL, with 18 of 20 in control where `lpm_tile_config.sv:71` stayed a
+survivor (response_slot_3, run beside CI) and 19 of 20 in CI, where the
+sign-off command set that mutant aside by rule, without proof, and drew
+another; the tile's are 29 of 30 and 18 of 20 in CI, as in release 1.1.
+The layouts are unchanged; the change was checked by CI, not by a new
+release run, so the table's sign-off figures stay those of release 1.1.
+
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an
-  empty HOME at commit 3bbea20 in 34.1 minutes (2,048 s), alone on a
-  replaced build machine, and at e828e86 in 32.4 minutes (1,945 s) beside
-  the top's sign-off in a release run. The top's flow took 31 minutes of
-  the f302382 run, from synthesis to its per-mode timing (12.5 in its
-  detailed route, 2.5 in the ECO stage), so the specification's aim of 30
-  minutes is still missed.
+  empty HOME at commit cfc66d3 in 22.0 minutes (1,318 s) on the current
+  build machine, beside the function checks of run response_slot_3 for its
+  first seven minutes. On earlier build machines it took 34.1 minutes
+  (2,048 s) at 3bbea20, alone, and 32.4 minutes (1,945 s) at e828e86; the
+  top's flow took 31 minutes of the f302382 run. The flow has not changed
+  since, so the specification's aim of 30 minutes is met on this machine
+  and was missed on the earlier ones.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
@@ -149,16 +175,13 @@ an unused branch from that script; the layouts are unchanged.
   the edge registers, and the hub's reset would drop it anyway, so no
   bench check can tell the two apart at the ports. A mutant that removes
   `rst_n` from the take would survive the testbench.
-- Surviving mutants. At the top, `lpm_placement.sv:86` (the placement
-  limit held at two keys in a cycle that stages a response) moves result
-  cycles but no value or order, and the bench's cases never offer two
-  eligible lanes in such a cycle; no check at the ports catches it without
-  a cycle-exact reference. `lpm_lane.sv:226` (`update_pointer` stuck at 1)
-  and `lpm_lane.sv:337` (`~reset` stuck at 0 ahead of `to_next`), and at
-  the tile `lpm_lane.sv:225` and `r2_context[111]` stuck at 1, change a
+- Surviving mutants. At the top, `lpm_lane.sv:226` (`update_pointer` stuck
+  at 1) and `lpm_lane.sv:337` (`~reset` stuck at 0 ahead of `to_next`), and
+  at the tile `lpm_lane.sv:225` and `r2_context[111]` stuck at 1, change a
   tile's `ctx_out` but no port of the cluster; the tile has no bench of
   its own at its ports. The records *Top sign-off* and *Tile sign-off*
-  give the reasons.
+  give the reasons. `lpm_placement.sv:86`, a survivor of the release runs,
+  is caught since commit cfc66d3 (section *Response slot*).
 - The ECO stage judges slews at the slow corner only (sign-off's TT and FF
   slews were lower on every run so far). Since commit fc67a3b it fails
   while a pin is left within its margin; release 1.0 only reported such
