@@ -1,3 +1,60 @@
+Release 1.1 signed off again at f95e9ed, with the response check
+=================================================================
+
+Commit cfc66d3 added the testbench's response check and the ``ecc``
+case's six rounds of log reads under full load (the record *Response
+slot*); f95e9ed adds its record. ``make signoff`` was run at f95e9ed from
+a clean clone beside the locked limits, with an empty build folder and an
+empty HOME. It ran from 18:07:30 to 20:44:36 on 2026-12-27 (9,426 s, 2 h
+37 min) on the current build machine, and make exited 0.
+``signoff/pending`` was empty.
+
+The tile's final DEF (sha256 d7f06122), release 1.0's top (242fe1cc) and
+the ECO top (75e11447) came out as in release 1.1, and each final stage
+wrote ``unconnected_supply 0`` and ``illegal_macros 0``.
+
+The tile (run tile_signoff_14)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 345 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO top (run top_eco_release_3)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 644 s
+    PASS  frozen       7 of 7 items passed, 660 s
+    PASS  slack        36 of 36 items passed, 4642 s
+    PASS  ir           2 of 2 items passed, 6607 s
+    PASS  routing      6 of 6 items passed, 7824 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lpm_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The main figures equal release 1.1's: tile setup +3.4 ps at SS, hold
++4.0 ps at FF, IR drop 0.54% VDD and 0.59% VSS, 41.56 mW; ECO top setup
++3.0 ps at SS, hold +8.6 ps at FF (+20.6 ps at SS), IR drop 1.2187% VDD
+and 1.5806% VSS, 402.55 mW, 94,477 cells placed, [frozen] 701 added, 40
+removed, none moved or resized, bench ``schedule`` 1,997 and its second
+phase 1,998. The mutants are 29 of 30 and 18 of 20 control at the tile,
+as before, and 29 of 30 and 18 of 20 control at the ECO top, where release
+1.1's run had 28 of 30: ``lpm_placement.sv:86`` is now caught by
+``test=ecc``, and the survivors are ``lpm_lane.sv:226`` and, in control,
+``lpm_lane.sv:337`` and ``lpm_tile_config.sv:71``.
+
+The own checks (run top_eco_own_release_3) all passed with release 1.1's
+figures: flat timing func SS +3.2 / +10.3 ps, func FF +165.8 / +7.4 ps,
+shift SS +836.1 / +10.3 ps, shift FF +1,736.0 / +7.4 ps, 0 failing
+endpoints; SLVT share tile 0.00%, ECO top 13.04% (12,320 of 94,477);
+``check_floorplan: 0 failures`` and ``check_floorplan_top: 0 failures``;
+``SCAN PASS 4 chains`` and ``SCAN PASS 8 chains``; four-state ``PASS: 2
+runs`` and random-start ``PASS: 6 runs``; equivalence of the tile's
+routed netlist with the RTL (6 s) and of the ECO top's with the patched
+RTL (25 s); the view check at both levels (960 and 242 pins, 18,013 and
+98,398 SPEF nets); ``check_withdrawn: 83 files, 0 findings`` in the call,
+and 97 files with no finding when run again in the clone afterwards.
+
 Release 1.1, made again at 6c9cc29
 ==================================
 

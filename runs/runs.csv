@@ -105,3 +105,6 @@ response_slot_1,2026-12-27,cfc66d3,lpm_cluster,bench,,,,,,,,"the simulator with 
 response_slot_2,2026-12-27,cfc66d3,lpm_cluster,function,,,,,,,,"signoff --only design,bench,coverage,mutants on signoff/lpm_cluster.toml, files of cfc66d3: all pass; bench 18 s; mutants 29 of 30 and 19 of 20 control, lpm_placement.sv:86 caught by test=ecc; survivors lpm_lane.sv:226 and, in control, lpm_lane.sv:337"
 response_slot_3,2026-12-27,cfc66d3,lpm_cluster,function,,,,,,,,"the same on signoff/lpm_cluster_eco.toml (patched RTL): all pass; bench 20 s; mutants 29 of 30 and 18 of 20 control, lpm_placement.sv:86 caught by test=ecc; survivors lpm_lane.sv:226 and, in control, lpm_lane.sv:337 and lpm_tile_config.sv:71 (run beside CI; CI at cfc66d3 set that one aside by rule, without proof, and gave 19 of 20)"
 response_slot_4,2026-12-27,cfc66d3,lpm_cluster,bench,,,,,,,,"signoff --only bench on a clone of cfc66d3 with lpm_placement.sv:62 inverted: FAIL, bench 14 of 15 items, run test=ecc with the 5 errors of response_slot_1"
+tile_signoff_14,2026-12-27,f95e9ed,lpm_tile,signoff,3.4,,4.0,,0,2712.0,16774,"make signoff at f95e9ed (the response check and ecc's saturated reads), clean clone beside the lock, empty HOME, --release at six jobs beside the top's build and ECO: SIGNOFF PASS, 29 checks, record 18 of 18; IR 0.54% VDD, 0.59% VSS; 41.56 mW; mutants 29 of 30 and 18 of 20 control; final DEF d7f06122 as in release 1.1"
+top_eco_release_3,2026-12-27,f95e9ed,lpm_cluster,signoff,3.0,,8.6,,0,13574.1,94477,"make signoff at f95e9ed, ECO configuration with --release at twelve jobs beside the own checks: SIGNOFF PASS, 31 checks, record 23 of 23, goals 10 of 10 (schedule 1,997, shared 1,998), frozen 7 of 7 (701 added, 40 removed, 0 moved); IR 1.22% VDD, 1.58% VSS; 402.55 mW; mutants 29 of 30 (lpm_placement.sv:86 caught by test=ecc), 18 of 20; DEFs 242fe1cc and 75e11447 as in release 1.1; make signoff exit 0 after 9,426 s"
+top_eco_own_release_3,2026-12-27,f95e9ed,lpm_cluster,own_checks,3.2,0.0,7.4,,,,94477,"own checks in the make signoff run at f95e9ed: flat timing func SS +3.2 / +10.3, FF +165.8 / +7.4, shift SS +836.1, FF +1,736.0 / +7.4; SLVT 13.04%; floorplan and scan 0 failures; scan shift 4 and 8 chains; four-state 2 and random-start 6 runs; withdrawn shape 83 files, 97 with the views (make check-withdrawn after); equivalence tile 6 s, ECO top 25 s; views pass"

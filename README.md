@@ -36,7 +36,7 @@ run with its commit, and the run records in `runs/` hold the report lines.
 | Sustained lookups per 1,000 clocks | L/2 = 2,000 at L = 4, never below 844 | 2,000 (`workload`); `schedule` 1,997, its second phase 1,998 (top_eco_release_1) | |
 | Idle lookup latency | (figure) | 135 cycles (bench `workload`, top_eco_release_1) | |
 | Withdrawn 256x128 shape | in no netlist, LEF or GDS | none in 97 files, hand-off views and the merged top GDS included (`make check-withdrawn` in the release clone) | |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile_signoff_12) | 28 of 30, 18 of 20 on the patched RTL (top_eco_release_1) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (tile_signoff_12, tile_signoff_14) | 28 of 30, 18 of 20 on the patched RTL (top_eco_release_1); 29 of 30, 18 of 20 with the response check (top_eco_release_3) |
 | Cells (planned, corrected) | 13,000 a tile, 58,000 top; ceiling 1.5 x the locked 58,000 and 76,000 | 12,920 synthesized, 16,774 placed | 59,428 synthesized, 94,477 placed (top_eco_release_1) |
 
 The figures come from release 1.1, commit f302382: one `make signoff`
@@ -50,11 +50,16 @@ a clean clone of 6c9cc29, the flow check's last script change, on a
 replaced build machine, exited 0 after 13,055 s with the same verdicts,
 DEF checksums and figures (runs tile_signoff_13, top_eco_release_2 and
 top_eco_own_release_2; the record *Release 1.1, made again at
-6c9cc29*). The RTL is frozen at commit 12a55bf, with two later changes:
-the tiles' scan chains joined in the top's RTL, and the registered
-`key_ready` and `result_valid` that removed the reset's feed-through (the
-record *RTL freeze*); release 1.1's RTL changes are the patches in
-`eco/`.
+6c9cc29*). `make signoff` from a clean clone of f95e9ed, which adds the
+testbench's response check (section *Response slot*), exited 0 after
+9,426 s on the current build machine with the same verdicts, DEF
+checksums and figures but the ECO top's mutants, 29 of 30 (runs
+tile_signoff_14, top_eco_release_3 and top_eco_own_release_3; the record
+*Release 1.1 signed off again at f95e9ed, with the response check*). The
+RTL is frozen at commit 12a55bf, with two later changes: the tiles' scan
+chains joined in the top's RTL, and the registered `key_ready` and
+`result_valid` that removed the reset's feed-through (the record *RTL
+freeze*); release 1.1's RTL changes are the patches in `eco/`.
 
 ## Release 1.0
 
@@ -153,8 +158,10 @@ RTL, with 18 of 20 in control where `lpm_tile_config.sv:71` stayed a
 survivor (response_slot_3, run beside CI) and 19 of 20 in CI, where the
 sign-off command set that mutant aside by rule, without proof, and drew
 another; the tile's are 29 of 30 and 18 of 20 in CI, as in release 1.1.
-The layouts are unchanged; the change was checked by CI, not by a new
-release run, so the table's sign-off figures stay those of release 1.1.
+The layouts are unchanged. `make signoff` at f95e9ed gave SIGNOFF PASS at
+both levels with the release bars and 29 of 30 and 18 of 20 mutants at
+the ECO top, where `lpm_tile_config.sv:71` stayed a survivor (run
+top_eco_release_3).
 
 ## Open items
 
