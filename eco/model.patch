@@ -33,7 +33,7 @@ index ead6b09..0bada4e 100644
                                        and result nodes, log captures, reads and clears, then
                                        six log reads each taken while all four lanes place
 diff --git a/model/generate.py b/model/generate.py
-index ea0c0ae..de8032b 100644
+index 95b2000..f2b490f 100644
 --- a/model/generate.py
 +++ b/model/generate.py
 @@ -36,8 +36,12 @@ Bits        Field
@@ -51,7 +51,7 @@ index ea0c0ae..de8032b 100644
  
  A request that may give one of several results has one line for each. A
  file that holds such a request has 9 hex digits on every line, and the
-@@ -733,7 +737,9 @@ def case_schedule():
+@@ -734,7 +738,9 @@ def case_schedule():
      case = Case("schedule", 17, "Ring orders that differ by lane, so new keys enter at tiles 0, 3, 5 "
                  "and 6, with tables split over the lanes and tables 13 and 14 admitted by none: "
                  "2,000 lookups balanced over the lanes and 222 (one in ten) of the unadmitted "
@@ -62,7 +62,7 @@ index ea0c0ae..de8032b 100644
      rng = case.rng
      orders = []
      for first in (0, 3, 5, 6):
-@@ -763,9 +769,45 @@ def case_schedule():
+@@ -764,9 +770,45 @@ def case_schedule():
          rng.shuffle(words)
          requests.extend(words)
      case.lookups(requests)

@@ -658,29 +658,30 @@ def split_tables(lanes=LANES, tables=range(TABLES)):
     return {lane: [t for t in tables if t % lanes == lane] for lane in range(lanes)}
 
 
-def saturated_reads(case, lane_word, reads, runs=(200, 205, 210, 215, 220, 225)):
+def saturated_reads(case, lane_tables, table_prefixes, reads, runs=(200, 205, 210, 215, 220, 225)):
     """Log reads taken while all four lanes place, one a round.
 
-    lane_word(lane) gives a (table, key) that only that lane admits, and
-    reads is a list of (tile, lane, field) of captured logs. Each round starts
-    from a fence, so the rings are empty. Sixteen words of lanes 0 and 1 come
-    first and then sixteen of lanes 2 and 3, then groups that give every lane
-    one word, five more groups each round so that each read meets the turn
-    pattern at another time, then the read and forty more groups, whose words
-    are placed in the cycles after the read's response is staged.
+    lane_tables gives the tables that only each lane admits, and reads is a
+    list of (tile, lane, field) of captured logs. Each round starts from a
+    fence, so the rings are empty. Sixteen words of lanes 0 and 1 come first
+    and then sixteen of lanes 2 and 3, then groups that give every lane one
+    word, five more groups each round so that each read meets the turn
+    pattern at another time, then the read and forty more groups, whose
+    words are placed in the cycles after the read's response is staged.
     """
     rng = case.rng
+
+    def lane_word(lane):
+        table = rng.choice(lane_tables[lane])
+        return table, make_key(rng, table_prefixes[table])
+
     for round_number, groups in enumerate(runs):
         case.fence()
         for pair in ((0, 1), (2, 3)):
             case.lookups([lane_word(pair[k % 2]) for k in range(16)])
-        for count in (groups, 40):
-            for _ in range(count):
-                words = [lane_word(lane) for lane in range(LANES)]
-                rng.shuffle(words)
-                case.lookups(words)
-            if count == groups:
-                case.read(*reads[round_number % len(reads)])
+        balanced_traffic(case, lane_tables, table_prefixes, groups)
+        case.read(*reads[round_number % len(reads)])
+        balanced_traffic(case, lane_tables, table_prefixes, 40)
 
 
 # cases
@@ -913,11 +914,7 @@ def case_ecc():
 
     # log reads while every lane places, each response due before the results
     # of the words taken after its packet
-    def lane_word(lane):
-        table = rng.choice(admitted[lane])
-        return table, make_key(rng, tables[table])
-
-    saturated_reads(case, lane_word, [(tile, lane, 0) for tile, lane in logs])
+    saturated_reads(case, admitted, tables, [(tile, lane, 0) for tile, lane in logs])
     case.fence()
     return case
 
