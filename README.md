@@ -166,13 +166,14 @@ top_eco_release_3).
 ## Open items
 
 - CI (`make ci` through `.ci/run`) passed from a clean clone with an
-  empty HOME at commit cfc66d3 in 22.0 minutes (1,318 s) on the current
-  build machine, beside the function checks of run response_slot_3 for its
+  empty HOME at commit 3ec0c60 in 37.6 minutes (2,256 s), alone on the
+  current build machine, and at cfc66d3 in 22.0 minutes (1,318 s) on the
+  same machine, beside the function checks of run response_slot_3 for its
   first seven minutes. On earlier build machines it took 34.1 minutes
-  (2,048 s) at 3bbea20, alone, and 32.4 minutes (1,945 s) at e828e86; the
-  top's flow took 31 minutes of the f302382 run. The flow has not changed
-  since, so the specification's aim of 30 minutes is met on this machine
-  and was missed on the earlier ones.
+  (2,048 s) at 3bbea20, alone, and 32.4 minutes (1,945 s) at e828e86. The
+  flow did not change between these runs, and the cause of the spread was
+  not found, so the specification's aim of 30 minutes is met in one run of
+  four and stays open.
 - In release 1.0 a key of a table that no lane admits joins the first
   lane with a non-zero mask and room, not the least loaded one. With one
   word in ten naming such a table on split tables, the bench's `schedule`
